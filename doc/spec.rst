@@ -1,0 +1,348 @@
+Luing-SPR specification
+=======================
+
+``spr_recon`` is the string-prediction reconstruction unit of one AVS3
+decoder core. It keeps two CTUs of samples in twelve single-port macros,
+copies pixel strings inside them, merges in literal pixels and streams the
+rebuilt pixels to the loop filter. The block is one flat level on ASAP7 with
+RVT and LVT cells only, clocked at 1.05 GHz. The port-level behaviour is in
+*Luing-SPR interface*, and this document says how the unit is built.
+
+Data flow
+---------
+
+A command passes west to east through these units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Intake
+     - ``spr_intake``
+     - West port registers, the command FIFO (one 128x64 regfile) with a
+       bypass register when it is empty, and the luma and chroma literal
+       FIFOs (two 64x64 regfiles)
+   * - Vector unit
+     - ``spr_vector``
+     - Decode, the 12-entry predictor list, CU geometry, scan position,
+       the CTU role bit and the chroma share of each string. It feeds each
+       pipe through a four-entry string queue.
+   * - Pipe
+     - ``spr_pipe`` (luma and chroma)
+     - One per plane, with the units below
+   * - Address generation
+     - ``spr_addrgen``
+     - Splits strings into beats, picks each beat's source path, computes its
+       words, banks and addresses, and resolves every hazard at issue
+   * - Literal window
+     - ``spr_litwin``
+     - Unpacks literal words for the beats
+   * - Sample store
+     - ``spr_store``
+     - Two slots of banks behind ``spr_sram_sp`` wrappers, the macro input
+       registers, the slot mux and the read-data registers
+   * - Write-back buffer
+     - ``spr_wbb``
+     - Holds merged words until their macro has a free cycle, and forwards
+       them to reads
+   * - Fetch and align
+     - ``spr_align``
+     - Word order, forwarding of recent beats, and the rotator
+   * - Merge
+     - ``spr_merge``
+     - Literals, the history path, old-word merge for write-back
+   * - Output queue
+     - ``spr_outq``
+     - Credit-managed queue and the east port registers
+   * - Control
+     - ``spr_axil``, ``spr_csr``
+     - AXI4-Lite slave on ``s_axi_aclk``, registers on ``clk``
+   * - Reset
+     - ``spr_reset``
+     - Staged core reset
+
+The two pipes are built from the same modules with a plane parameter. They
+share only the vector unit, so a chroma-heavy string cannot stall the luma
+literal stream behind it, and each pipe only ever stalls at its issue stage.
+
+Planes
+------
+
+A plane element is a luma sample or a chroma pair. The pipes work on
+elements, with these constants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Luma
+     - Chroma
+   * - Element width (bits)
+     - 8
+     - 16
+   * - CTU size (elements)
+     - 128 x 128
+     - 64 x 64
+   * - Elements per store word (``E``)
+     - 16
+     - 8
+   * - Group, lanes per beat (``G``)
+     - 32 (``LANES``)
+     - 8 (``LANES / 4``)
+   * - Words per group
+     - 2
+     - 1
+   * - Banks per slot (``NB``)
+     - 4
+     - 2
+   * - Source words per beat
+     - 3
+     - 2
+   * - History (``2G`` elements)
+     - 64
+     - 16
+   * - Literal elements per word
+     - 8
+     - 4
+   * - Write-back buffer entries
+     - 16
+     - 8
+   * - Output queue entries
+     - 10
+     - 10
+
+The store word is 128 bits in both planes. A CTU row is eight words. Word
+column ``w`` of row ``y`` sits in bank ``w mod NB`` at address
+``y * 8 / NB + w div NB``. Element ``j`` of a word lies in bits
+``EW*j + EW-1 : EW*j``. Three consecutive word columns always fall in
+different banks, and so do two in chroma. A source row that runs from the left
+CTU into the current one is read as word columns 0 to 15 of a virtual double
+row, columns 0 to 7 in the left slot.
+
+``LANES`` is the top-level parameter. At 16 lanes the chroma pipe has 4 lanes,
+and the ports keep their widths.
+
+Store slots
+-----------
+
+Slot A (0) and slot B (1) each hold a whole CTU, luma in four banks and
+chroma in two. A role bit names the current slot and flips at every CTU
+boundary. Reads go to both slots and writes only to the current one. Every
+hazard check compares the physical slot, bank and address of words, so a
+read of the left CTU that meets a write of the previous CTU still in flight
+is found like any other.
+
+Vector unit
+-----------
+
+The vector unit decodes one command per cycle. For a string it resolves the
+vector, updates the predictor list and the scan position, and writes one
+entry into each pipe's string queue. A CU header or CTU boundary writes a
+marker into both queues, so that each pipe updates its rebuilt map in order
+with its strings. A command is consumed only when both queues have room.
+
+For each pipe, the string entry gives the slot, the CU in plane elements, the
+start position, the copy and literal counts, the vector, and a drop bit. The
+chroma share follows from the even-even rule. With ``EE(q)`` the number of
+even-even positions among the first ``q`` raster positions of a W-wide CU,
+
+``EE(q) = ceil(yq / 2) * W / 2 + (yq even ? ceil(xq / 2) : 0)``, with
+``yq = q div W`` and ``xq = q mod W``,
+
+a luma string at position ``p`` with counts ``L`` and ``K`` gives the chroma
+string at position ``EE(p)`` with copy count ``EE(p + L) - EE(p)`` and
+literal count ``EE(p + L + K) - EE(p + L)``, in a CU of half the width and
+height, with vector (floor(vx / 2), floor(vy / 2)).
+
+Beats
+-----
+
+A beat is the work of one issue cycle in one pipe. Address generation walks
+the string's copy elements and then its literal elements from its start
+position. With the destination at (x, y), a beat takes ``n`` elements, the
+least of:
+
+- the elements left in the current phase (copy or literal),
+- the elements left in the CU row,
+- the elements left in the destination group (``G - x mod G``),
+- for a copy whose source row lies inside the CU's rows, the elements up to
+  the point where the source crosses a column edge of the CU.
+
+Every beat thus completes at most one group, its words are known at issue,
+and its source is wholly inside or wholly outside the current CU. A dropped
+string is walked by the same rules, with beats that read, write and send
+nothing but still consume literals.
+
+Source paths
+~~~~~~~~~~~~
+
+A copy beat takes the first of these that applies.
+
+1. History. The source lies inside the current CU and trails the destination
+   by ``d = -(vy * W + vx)`` elements in scan order, with ``1 <= d <= 2G``.
+   The merge stage keeps the last ``2G`` elements produced in this pipe, and
+   lane ``i`` of the beat (``i = 0`` at the first element) takes the element
+   produced ``d - (i mod d)`` elements ago. This repeats the ``d`` source
+   elements across the beat, which is exactly what an element-by-element copy
+   gives, so a beat is never shortened for overlap.
+2. Store. Every other source. Its words are read from the macros, with the
+   write-back buffer and recent beats overriding stale words.
+
+A source inside the current CU with ``d <= 0`` raises ``SRC_UNREADY``, and
+one in the current CTU outside the current CU must lie in a finished CU. Each
+pipe keeps a rebuilt map of 32 x 32 bits, one per 4 x 4 luma block (2 x 2
+chroma block). A CU marker sets the blocks of the CU that just ended, and a
+CTU marker clears the map.
+
+Literal beats take their elements from the literal window, which holds up to
+six words of the current string. A beat issues only when all its literals
+are in the window.
+
+Pipeline
+--------
+
+Issue is the only stall point. Everything after it moves one stage a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - IN
+     - Command captured at the west port
+   * - 1
+     - CQ
+     - FIFO head, or the bypass register when the FIFO is empty
+   * - 2
+     - VEC
+     - Decode, predictor lookup and update, entry written to the string
+       queues
+   * - 3
+     - BEAT
+     - Next beat of the string at the queue head
+   * - 4 (t)
+     - ISS
+     - Source path, words, banks and addresses, hazard checks, credits
+   * - t + 1
+     - ADR
+     - Macro input registers (address, enable, write data)
+   * - t + 2
+     - RAM
+     - Macro read, and the write-back buffer snapshot for the read words
+   * - t + 3
+     - RD
+     - Slot mux, read data or buffer data into the read registers
+   * - t + 4
+     - AL1
+     - Word order, forwarding from recent beats, first rotator level
+       (source offset in the word)
+   * - t + 5
+     - AL2
+     - Second rotator level (placement at the beat's first lane)
+   * - t + 6
+     - MRG
+     - Literals, history, old-word merge, history update
+   * - t + 7
+     - OUT
+     - Output queue and east port register; merged words enter the
+       write-back buffer
+   * - t + 8
+     -
+     - First east transfer when ready is high
+
+With the queues empty, a command accepted at edge 0 issues its first beat at
+edge 4 and its first transfer completes at edge 12. The two spare cycles
+against the 14-cycle bound pay for the one extra issue cycle of a beat that
+needs two reads of one macro, and leave room for a wire stage.
+
+Hazards
+-------
+
+A beat issued at ``t`` reads its macros at edge ``t + 2``. A write that
+entered the write-back buffer by edge ``t + 1`` is either in the macro or in
+the buffer's snapshot at ``t + 2``, which is compared with the read words and
+wins over the macro data. Merged words of the beats issued at ``t - 1`` to
+``t - 5`` are not in the buffer yet. Address generation keeps the destination
+words of those five beats and finds, for each word that the beat reads, the
+most recent of them that wrote it (its age ``k``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Age 1 or 2
+     - Age 3 to 5
+     - Older or none
+   * - Copy source word
+     - overlap stall at issue
+     - forwarded at AL1 from the merge output of that beat
+     - macro or buffer
+   * - Old destination word
+     - forwarded at MRG
+     - forwarded at MRG
+     - macro or buffer
+
+A beat that writes only part of a word needs the word's old elements. It reads
+the old word unless the same word was written by one of the last five beats.
+When that read falls on the same macro as one of the beat's source words at
+another address, the old word is read one cycle earlier in an issue cycle of
+its own and held one cycle, so the beat takes two issue cycles.
+
+Write-back buffer
+~~~~~~~~~~~~~~~~~
+
+Merged words enter the buffer in order, up to two a cycle. Each cycle the two
+oldest entries leave for their macros when those macros are not read at that
+edge, since reads always go first. The buffer forwards the youngest matching
+entry. Issue counts the words of the beats in flight and holds a beat that
+could overflow the buffer.
+
+Output credits
+~~~~~~~~~~~~~~
+
+Each pipe holds one credit per output queue entry and spends one per beat
+that sends a transfer. A credit comes back when a transfer leaves the east
+port.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``clk``
+     - port ``clk``
+     - 0.952 ns
+     - func
+   * - ``axi_clk``
+     - port ``s_axi_aclk``
+     - 1.904 ns
+     - func
+   * - ``scan_clk``
+     - ports ``clk`` and ``s_axi_aclk``
+     - 10 ns
+     - shift
+
+``s_axi_aclk`` is the chip's core clock divided by two, with rising edges
+aligned at our pins. Every path between the two clocks is timed over one core
+period, and there are no synchronizers. The registers live on ``clk``. The
+slave passes each request to them as a toggle, so that a request held for the
+two core cycles of one AXI cycle is applied once.
+
+Both resets are synchronous. The staging described in *Luing-SPR interface*
+(Resets) comes from one flop per domain. ``rst_n`` feeds the ready and valid
+registers directly, and a registered copy resets the rest of the domain one
+cycle later.
+
+In ``shift`` both clock ports carry the scan clock. ``scan_en`` is held at 0
+by case analysis in ``func`` and timed as an input in ``shift``. Clock gates
+(``spr_clock_gate``, around the ASAP7 ICG cell) take ``scan_en`` as their
+test enable, and the macros' chip enables are held off while ``scan_en`` is 1.
