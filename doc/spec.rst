@@ -139,9 +139,10 @@ Vector unit
 
 The vector unit decodes one command per cycle. For a string it resolves the
 vector, updates the predictor list and the scan position, and writes one
-entry into each pipe's string queue. A CU header or CTU boundary writes a
-marker into both queues, so that each pipe updates its rebuilt map in order
-with its strings. A command is consumed only when both queues have room.
+entry into each pipe's string queue. A command is consumed only when both
+queues have room. The next string entry also carries the CU that ended
+before it and whether a CTU boundary came first, so that each pipe updates
+its rebuilt map in order with its strings and without a cycle of its own.
 
 For each pipe, the string entry gives the slot, the CU in plane elements, the
 start position, the copy and literal counts, the vector, and a drop bit. The
@@ -193,8 +194,8 @@ A copy beat takes the first of these that applies.
 A source inside the current CU with ``d <= 0`` raises ``SRC_UNREADY``, and
 one in the current CTU outside the current CU must lie in a finished CU. Each
 pipe keeps a rebuilt map of 32 x 32 bits, one per 4 x 4 luma block (2 x 2
-chroma block). A CU marker sets the blocks of the CU that just ended, and a
-CTU marker clears the map.
+chroma block). The blocks of a CU are set when the next string after the CU
+is taken, and a CTU boundary clears the map.
 
 Literal beats take their elements from the literal window, which holds up to
 six words of the current string. A beat issues only when all its literals

@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, for faults that a concrete case can show. A second reading of the
+plan added the last four cases. Every case below held for the plan as first
+written, and the plan was changed. The last column names the testbench run (``+test=NAME``) or
+the implementation run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 40 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1. Vector (-4, 0) across a CU row, or (0, -1) on the first CU row,
+       served from the overlap history for the whole string, takes pixels of
+       the wrong row.
+     - high
+     - The source path is chosen per beat. History serves a beat only when
+       its whole source lies inside the current CU, and beats are cut where
+       the source crosses a CU column edge.
+     - ``review``: (-4, 0), (-1, 0), (0, -1), (-3, -1) in CUs 4 to 64 wide
+   * - A2. Ten literals and then a copy with (-32, 0) in a 64-wide CU read
+       the half-filled word, which is neither written nor in the store.
+     - high
+     - Beats never cross a destination group. A word written by a recent
+       beat is served by the history, by forwarding from that beat's merge
+       output or by the write-back buffer.
+     - ``review``: literal counts 1 to 31, then copies at 16, 32 and 48
+   * - A3. Two 4x4 CUs in one word: the second CU's read of the old word
+       misses the first CU's pending write.
+     - high
+     - The old-word read of a read-modify-write goes through the same
+       in-flight checks and forwarding as a copy source.
+     - ``narrow``: Z-ordered 4x4 and 8x8 CUs, all literals
+   * - A4. Vector (0, -1) in a 16-wide CU trails by 8 chroma pairs, which is
+       not below the 8 chroma lanes, so chroma falls to the store path.
+     - medium
+     - The history holds two beats per pipe (64 luma samples, 16 chroma
+       pairs).
+     - ``overlap``: (0, -1) in 16- and 32-wide CUs, both rates checked
+   * - A5. Holding output groups until they fill breaks the 14-cycle bound
+       for short strings.
+     - high
+     - Every beat leaves at once as a masked transfer of its group.
+     - ``latency``: every qualifying string, short strings and pauses
+   * - B1. (-5, 0) at the start of a 64x64 CU row: the first five pixels
+       come from the CU to the left, not from the history.
+     - high
+     - As A1.
+     - ``review``
+   * - B2. A left-CTU string writes x = 0 to 31 and the next copies
+       x = 32 to 63 with (-32, 0): waiting for write-back gives 17 cycles.
+     - high
+     - The two-beat history serves it with no stall.
+     - ``review`` and ``latency``: this pair, latency checked
+   * - B3. The first string after a CTU boundary copies the left CTU's last
+       row while its write is still in flight.
+     - high
+     - Hazard checks and the write-back buffer compare physical slots and
+       cover reads of both slots. Nothing is cleared at a CU or CTU.
+     - ``review``: long copy at the end of a CTU, then a left-CTU copy of
+       that corner, both pipes
+   * - B4. Four 4x4 CUs of an 8x8 region, and a 4-wide CU with (0, -4) that
+       needs two reads of one macro in one cycle.
+     - high
+     - The old-word read is checked like a source. A beat that needs two
+       reads of one macro takes two issue cycles.
+     - ``narrow``: (0, -4) and (0, -8) in Z-ordered 4x4 and 8x8 CUs
+   * - B5. A core reset sampled between two AXI edges: the slave's
+       registered readies take a write while the registers are in reset; a
+       command offered at the first reset edge is lost.
+     - medium
+     - Staged reset. The transfer at the first reset edge is taken and
+       cleared with the pipe, as the interface states. The slave holds a
+       taken request until the core leaves reset, then applies it.
+     - ``reset_core`` at both AXI phases, ``reset_axi``
+   * - C1. (0, -1) in a 32-wide CU: each beat waits for the previous beat's
+       write, 4.6 pixels per cycle and 17 cycles of latency.
+     - high
+     - Two-beat history, and forwarding of the last beats' merge outputs and
+       the write-back buffer. Only a store source written by one of the two
+       previous beats waits.
+     - ``overlap`` and ``latency``; placed timing of the history loop
+   * - C2. A command offered at the edge where the reset is first sampled is
+       taken by logic in reset. Gating ready combinationally breaks the port
+       budgets.
+     - high
+     - Staged reset: readies fall at the first reset edge, the domain one
+       cycle later, and on release the readies rise last.
+     - ``reset_core``, ``reset_axi``; four-state reset simulation
+   * - C3. ``scan_en`` held constant in both modes is never timed.
+     - medium
+     - Case analysis holds it at 0 in ``func`` only. In ``shift`` it is an
+       input timed against ``scan_clk`` within 3 ns.
+     - sign-off ``constrained`` in both modes
+   * - Literal order: a full luma literal FIFO stops chroma words behind it.
+     - checked
+     - Each string's luma words come before its chroma words, and the luma
+       pipe drains them without waiting on chroma.
+     - ``backpressure``: one east bus not ready for hundreds of cycles
+   * - 8x8 CU with one 8-pixel left-CTU string per row, back to back: the
+       old-word reads meet the write-back of earlier rows in the same bank
+       and the last strings leave after 17 cycles.
+     - high
+     - Reads always take the macro first, and write-back waits in the
+       write-back buffer. Only backpressure and overlap stalls are exempt
+       from the latency bound.
+     - ``latency``: each string of the burst checked against 14 cycles
+   * - (-24, 0) in a 64-wide CU moves 24 + 8 pixels in two beats, 16 pixels
+       per cycle, below the 24 required.
+     - high
+     - A history beat repeats its ``d`` source elements across its lanes, so
+       it is never shortened below the group.
+     - ``overlap``: rate for every d from 1 to 63
+   * - A loop filter that holds ``luma_ready`` until chroma arrives
+       deadlocks on a long literal string.
+     - high
+     - Port rule in the interface: neither east ready may wait for the other
+       bus.
+     - ``backpressure``: readies independent, one bus held
+   * - A string that runs past its CU leaves literal words in the FIFO or
+       waits for words that never come.
+     - medium
+     - Word counts follow the command's literal count, with the scan
+       continued below the CU for chroma. The unit consumes them all and
+       drops the string.
+     - ``errors``: past-CU string, then valid strings checked
