@@ -1,0 +1,42 @@
+# Libraries and the saved design of a stage
+
+proc read_list {file} {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $lines
+}
+
+proc read_libraries {} {
+  global libset_dir
+  foreach lib [concat [read_list $libset_dir/ss.lib.list] [read_list $libset_dir/macros.lib.list]] {
+    read_liberty $lib
+  }
+}
+
+proc read_technology {} {
+  global libset_dir
+  foreach lef [concat [read_list $libset_dir/lef.list] [read_list $libset_dir/macros.lef.list]] {
+    read_lef $lef
+  }
+}
+
+proc read_constraints {} {
+  global flow_sdc platform_dir libset_dir
+  read_sdc $flow_sdc
+  source $platform_dir/setRC.tcl
+  set_dont_use [read_list $libset_dir/dont_use.txt]
+}
+
+proc load_stage {name} {
+  global results_dir
+  read_libraries
+  read_db $results_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global results_dir
+  write_db $results_dir/$name.odb
+  write_def $results_dir/$name.def
+}

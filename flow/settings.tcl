@@ -1,0 +1,89 @@
+# spr_recon layout settings, by stage of the flow
+
+# Inputs
+set design spr_recon
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set libset_dir [expr {[info exists ::env(PNR_LIBSET)] ? $::env(PNR_LIBSET) : "build/libset"}]
+set netlist [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "build/synth/spr_recon.v"}]
+set flow_sdc constraints/flow.sdc
+set results_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set reports_dir $results_dir/reports
+
+# Floorplan
+set target_utilization 0.62
+set core_aspect 0.5
+set core_margin 2.16
+set place_site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Macro grid: rows (0.27 um) and the M4 pin tracks (0.048 um) meet every 2.16 um
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# Store band, west to east; each pair is bank k of slot A and slot B
+set store_master fakeram_256x128
+set store_pattern {u_(luma|chroma)\W+u_store\W+slot\W+(\d+)\W+bank\W+(\d+)\W+u_sram\W+u_mem}
+set store_pairs {{chroma 0} {chroma 1} {luma 0} {luma 1} {luma 2} {luma 3}}
+set store_channel 10.0
+set store_pair_gap 0.0
+
+# Regfiles, west to east along the north edge
+set regfile_masters {fakeregfile_128x64 fakeregfile_64x64}
+set regfile_order {
+  {u_intake\W+u_cmd_fifo\W+u_rf\W+u_mem}
+  {u_intake\W+u_lit_chroma_fifo\W+u_rf\W+u_mem}
+  {u_intake\W+u_lit_luma_fifo\W+u_rf\W+u_mem}
+}
+set regfile_west_margin 15.12
+set regfile_gap 15.12
+
+# Keep-outs
+set macro_halo 1.08
+set min_tap_row 14.0
+
+# Pins
+set side_pin_layers {M4 M6}
+set north_pin_layers {M5 M7}
+set pin_corner_avoidance 4.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set top_supply_layer M9
+
+# Scan
+set scan_twins {
+  DFFHQNx1 SDFHx1  DFFHQNx2 SDFHx2  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1  DFFLQNx2 SDFLx2  DFFLQNx3 SDFLx3
+}
+set scan_master_pattern {^SDF[HL]x}
+set clock_gate_pattern {^ICG}
+set scan_chains 16
+set core_scan_chains 15
+set axi_scan_chain 15
+set scan_columns 4
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.6
+set strap_pitch 5.4
+set strap_offset 0.3
+set mesh_width 1.6
+set mesh_spacing 2.0
+set mesh_pitch_m8 20.0
+set mesh_pitch_m9 20.0
+set mesh_offset 5.0
+set macro_grid_halo 1.0
+set stack_cut_pitch 0.114
+set m8_m9_cut_pitch 0.114
+
+# Placement
+set place_density 0.60
+set report_path_count 20
