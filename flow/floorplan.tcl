@@ -83,14 +83,12 @@ set store_master_width [um [[[dict get $stores "[lindex $store_pairs 0] 0"] getM
 set store_master_height [um [[[dict get $stores "[lindex $store_pairs 0] 0"] getMaster] getHeight]]
 set x $core_lx
 set band_top [expr {$core_ly + $store_master_height}]
-set band_gaps {}
 foreach pair $store_pairs {
   set slot_a [dict get $stores "$pair 0"]
   set slot_b [dict get $stores "$pair 1"]
   set x_b [snap [expr {$x + $store_master_width + $store_channel}] $macro_grid_x]
   place_macro -macro_name [$slot_a getName] -location [list $x $core_ly] -orientation MY
   place_macro -macro_name [$slot_b getName] -location [list $x_b $core_ly] -orientation R0
-  lappend band_gaps [list [expr {$x + $store_master_width}] [expr {$x_b}]]
   set x [snap [expr {$x_b + $store_master_width + $store_pair_gap}] $macro_grid_x]
   set band_east [expr {$x_b + $store_master_width}]
 }
@@ -129,8 +127,10 @@ foreach inst [$block getInsts] {
 }
 
 # Keep-outs
-# Rows under 14 um wide get no tap, so a gap beside a macro that narrow is
-# either closed to cells or kept wide enough for taps.
+# The tap cell also ends every row piece, so even the 8 um rows of a store
+# channel are tapped. Other narrow pieces are closed to cells instead: the
+# strip east of the band when it is under 14 um, and the slivers above the
+# regfiles.
 set east_gap [expr {$core_ux - $band_east}]
 if {$east_gap < $min_tap_row + $macro_halo} {
   create_blockage -region [list $band_east $core_ly $core_ux [expr {$band_top + $macro_halo}]]

@@ -9,8 +9,9 @@ set image_file [expr {[info exists ::env(PNR_IMAGE)] ? $::env(PNR_IMAGE) : "doc/
 read_technology
 read_def $def_file
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Pin Markers" visible true
-save_image -resolution 0.25 $image_file
+# Cells, macros and pins, without the supply grid that would cover them
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  [file normalize $image_file]

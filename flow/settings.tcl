@@ -21,9 +21,11 @@ set site_width 0.054
 set macro_grid_x 0.432
 set macro_grid_y 2.16
 
-# Store band, west to east; each pair is bank k of slot A and slot B
+# Store band pairs west to east, each bank k of slot A beside bank k of slot B
 set store_master fakeram_256x128
-set store_pattern {u_(luma|chroma)\W+u_store\W+slot\W+(\d+)\W+bank\W+(\d+)\W+u_sram\W+u_mem}
+# Instance paths are matched token by token, so generate scopes in between
+# (such as the regfile wrapper's) do not matter.
+set store_pattern {u_(luma|chroma)\W(?:.*\W)?u_store\W(?:.*\W)?slot\W+(\d+)\W(?:.*\W)?bank\W+(\d+)\W(?:.*\W)?u_mem}
 set store_pairs {{chroma 0} {chroma 1} {luma 0} {luma 1} {luma 2} {luma 3}}
 set store_channel 10.0
 set store_pair_gap 0.0
@@ -31,9 +33,9 @@ set store_pair_gap 0.0
 # Regfiles, west to east along the north edge
 set regfile_masters {fakeregfile_128x64 fakeregfile_64x64}
 set regfile_order {
-  {u_intake\W+u_cmd_fifo\W+u_rf\W+u_mem}
-  {u_intake\W+u_lit_chroma_fifo\W+u_rf\W+u_mem}
-  {u_intake\W+u_lit_luma_fifo\W+u_rf\W+u_mem}
+  {u_intake\W(?:.*\W)?u_cmd_fifo\W(?:.*\W)?u_mem}
+  {u_intake\W(?:.*\W)?u_lit_chroma_fifo\W(?:.*\W)?u_mem}
+  {u_intake\W(?:.*\W)?u_lit_luma_fifo\W(?:.*\W)?u_mem}
 }
 set regfile_west_margin 15.12
 set regfile_gap 15.12
