@@ -278,6 +278,39 @@ if {$is_placed} {
     [expr {[llength $wrong] ? [join $wrong "; "] : "$scan_chains chains, lengths $lengths"}]
 }
 
+# Scan enable tree, walked from the port through buffers and inverters
+if {$is_placed} {
+  set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
+  set widest 0
+  set deepest 0
+  set enables 0
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net depth
+    set loads 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$term getInst]
+      if {[[$term getMTerm] getName] eq "SE"} {
+        incr enables
+        set deepest [expr {max($deepest, $depth)}]
+      } elseif {[passes_through $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  verdict scan_enable_tree [expr {$widest <= $scan_enable_fanout && $enables == $scan_flops}] \
+    "$enables of $scan_flops scan enables, at most $widest loads a net, $deepest stages deep"
+}
+
 # Routing layers
 proc layer_number {name} {
   return [string range $name 1 end]

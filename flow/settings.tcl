@@ -70,6 +70,7 @@ set scan_chains 16
 set core_scan_chains 15
 set axi_scan_chain 15
 set scan_columns 4
+set scan_enable_fanout 64
 
 # Power grid
 set rail_width 0.018
