@@ -3,8 +3,8 @@
 # Each stage reads the database of the one before and writes its own .odb and
 # .def. A stage is redone only when the content of its inputs changes: the
 # checksums of its script, the settings, the constraints, the library lists
-# and the previous database are kept in a .sum file that is rewritten only
-# when they differ, and the stage depends on that file.
+# and the previous database, with the command line, are kept in a .sum file
+# that is rewritten only when they differ, and the stage depends on that file.
 
 BUILD ?= build
 LIBSET ?= $(BUILD)/libset
@@ -18,7 +18,7 @@ PLACED_DEF := $(PNR_DIR)/5_place.def
 
 PNR_ENV := PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_LIBSET=$(LIBSET)
 PNR_RUN := $(PNR_ENV) laypnr -exit -no_splash -threads $(PNR_THREADS)
-PNR_COMMON := tools/pnr.mk flow/settings.tcl flow/load.tcl constraints/flow.sdc constraints/func.sdc \
+PNR_COMMON := flow/settings.tcl flow/load.tcl constraints/flow.sdc constraints/func.sdc \
   $(LIBSET)/ss.lib.list $(LIBSET)/macros.lib.list $(LIBSET)/lef.list $(LIBSET)/macros.lef.list \
   $(LIBSET)/dont_use.txt
 PNR_CHECK := $(PNR_ENV) openroad -exit -no_splash flow/check_floorplan.tcl
@@ -33,7 +33,7 @@ pnr-place: place check-floorplan
 define pnr_stage
 $(PNR_DIR)/$(1).sum: $(2) $(3) $(PNR_COMMON) pnr-force
 	@mkdir -p $(PNR_DIR)/logs
-	@sha256sum $(2) $(3) $(PNR_COMMON) > $$@.new
+	@{ echo '$(PNR_RUN) $(2)'; sha256sum $(2) $(3) $(PNR_COMMON); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
