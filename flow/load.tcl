@@ -22,10 +22,10 @@ proc read_technology {} {
 }
 
 proc read_constraints {} {
-  global flow_sdc platform_dir libset_dir
+  global flow_sdc platform_dir libset_dir weak_cells
   read_sdc $flow_sdc
   source $platform_dir/setRC.tcl
-  set_dont_use [read_list $libset_dir/dont_use.txt]
+  set_dont_use [concat [read_list $libset_dir/dont_use.txt] $weak_cells]
 }
 
 proc load_stage {name} {

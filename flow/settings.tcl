@@ -6,6 +6,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set libset_dir [expr {[info exists ::env(PNR_LIBSET)] ? $::env(PNR_LIBSET) : "build/libset"}]
 set netlist [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "build/synth/spr_recon.v"}]
 set flow_sdc constraints/flow.sdc
+
+# The kit's weakest sizes stay out of repairs, as out of synthesis, for routing
+set weak_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set results_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set reports_dir $results_dir/reports
 
