@@ -7,6 +7,8 @@ rtl/spr_vector.v
 rtl/spr_sram_sp.v
 rtl/spr_store.v
 rtl/spr_litwin.v
+rtl/spr_beat.v
+rtl/spr_issue.v
 rtl/spr_addrgen.v
 rtl/spr_wbb.v
 rtl/spr_align.v
