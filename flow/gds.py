@@ -32,6 +32,8 @@ def main():
                         read_list(os.path.join(libset_dir, "macros.lef.list"))]
     config.read_lef_with_def = False
     config.via_cellname_prefix = "VIA_"
+    config.produce_placement_blockages = False
+    config.produce_regions = False
 
     layout = db.Layout()
     layout.read(def_file, options)
