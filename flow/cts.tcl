@@ -139,17 +139,20 @@ repair_timing -setup -hold -setup_margin 0 -hold_margin 10
 detailed_placement
 check_placement
 
-estimate_parasitics -placement
-puts "After repair\n[corner_slacks]"
-
 save_stage 6_cts
+
+estimate_parasitics -placement
+file mkdir $reports_dir
+set report [open $reports_dir/6_cts_timing.rpt w]
+puts $report "Timing after the tree and repair, placement estimates (ps)\n\n[corner_slacks]"
+close $report
+puts [exec cat $reports_dir/6_cts_timing.rpt]
+report_cts -out_file $reports_dir/6_cts_tree.rpt
+report_clock_skew -corner ss > $reports_dir/6_cts_skew.rpt
 
 # Insertion and skew at the slow corner
 # Derates are taken off for these figures, so they show the tree alone. With
 # both corners loaded the latest arrival at a pin is the slow corner's.
-file mkdir $reports_dir
-report_cts -out_file $reports_dir/6_cts_tree.rpt
-report_clock_skew -corner ss > $reports_dir/6_cts_skew.rpt
 unset_timing_derate
 set insertion_target 300
 set skew_target 40

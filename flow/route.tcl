@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
 load_corner_stage 6_cts
-set_wire_rc -clock -layer M5
 file mkdir $reports_dir
 
 # Layers
@@ -19,7 +18,8 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # Global route
 global_route -congestion_report_file $reports_dir/7_congestion.rpt
 estimate_parasitics -global_routing
-puts "At global route\n[corner_slacks]"
+set before_repair [corner_slacks]
+puts "At global route\n$before_repair"
 
 # Repair on the global routes
 global_route -start_incremental
@@ -30,9 +30,13 @@ global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_
 check_placement
 
 estimate_parasitics -global_routing
-puts "After repair at global route\n[corner_slacks]"
 save_stage 7_groute
+set report [open $reports_dir/7_groute_timing.rpt w]
+puts $report "Timing at global route, before and after repair (ps)\n\n$before_repair\n\n[corner_slacks]"
+close $report
+puts [exec cat $reports_dir/7_groute_timing.rpt]
 
+# A run to judge the global route ends here
 if {[info exists ::env(PNR_GLOBAL_ONLY)] && $::env(PNR_GLOBAL_ONLY)} {
   exit
 }
