@@ -303,6 +303,18 @@ that is dropped still consumes its literal words.
 Undefined pixels still leave on the east buses and are written to the store,
 so later copies of them are undefined too.
 
+A dropped string is otherwise handled like a valid one. Its scan position
+advances by ``L + K``, so every later string of a CU that was overrun is
+dropped too, and it updates the predictor list unless it raised
+``PRED_INDEX``. One string can raise several flags. Without a current CU, a
+string keeps the size and scan position of the last CU (a 4x4 CU at the
+origin after a core reset) for its chroma word count. A CU is marked rebuilt
+only when it took at least one string.
+
+When a register write and a core event meet in one cycle, the write acts
+first and the event then counts or sets its flag. Address bits 1:0 are
+ignored.
+
 Where requests meet
 -------------------
 
