@@ -1,0 +1,123 @@
+// Sample store of one pipe
+//
+// Two slots of banks, each behind its input registers. A macro that the beat
+// reads takes the read, and otherwise writes the oldest or second-oldest
+// buffered word for it. At the read edge the buffer's youngest match for the
+// read address is captured beside the macro, and at RD it overrides the macro
+// data.
+module spr_store #(
+  parameter  PLANE = 0,
+  parameter  LANES = 32,
+  localparam NB    = PLANE ? 2 : 4,
+  localparam MW    = PLANE ? 2 : 3,
+  localparam NM    = 2 * NB
+) (
+  input  wire              clk,
+  input  wire              rst,
+  input  wire              scan_en,
+
+  // macro reads of the issued beat
+  input  wire [NM-1:0]     d_rd_en,
+  input  wire [8*NM-1:0]   d_rd_addr,
+
+  // write-back buffer head
+  input  wire [1:0]        wbb_head_valid,
+  input  wire [2*MW-1:0]   wbb_head_macro,
+  input  wire [15:0]       wbb_head_addr,
+  input  wire [255:0]      wbb_head_data,
+  output wire [1:0]        wbb_leave,
+
+  // write-back buffer forwarding
+  output wire [NM-1:0]     look_en,
+  output wire [8*NM-1:0]   look_addr,
+  input  wire [NM-1:0]     look_hit,
+  input  wire [128*NM-1:0] look_data,
+
+  // read words, one per macro
+  output wire [128*NM-1:0] rd_data
+);
+
+  genvar s;
+  genvar b;
+
+  wire [NM-1:0] take_oldest;
+  wire [NM-1:0] take_second;
+
+  wire [MW-1:0] oldest_macro = wbb_head_macro[MW-1:0];
+  wire [MW-1:0] second_macro = wbb_head_macro[2*MW-1:MW];
+
+  for (s = 0; s < 2; s = s + 1) begin : slot
+    for (b = 0; b < NB; b = b + 1) begin : bank
+      localparam          M    = s * NB + b;
+      localparam [MW-1:0] SELF = M[MW-1:0];
+
+      // ADR: read first, else a buffered write for this macro
+      wire oldest_here = wbb_head_valid[0] && oldest_macro == SELF;
+      wire second_here = wbb_head_valid[1] && second_macro == SELF;
+
+      assign take_oldest[M] = !d_rd_en[M] && oldest_here;
+      assign take_second[M] = !d_rd_en[M] && second_here && !oldest_here;
+
+      reg          ce;
+      reg          we;
+      reg  [7:0]   addr;
+      reg  [127:0] wdata;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          ce <= 1'b0;
+          we <= 1'b0;
+        end else begin
+          ce <= d_rd_en[M] | take_oldest[M] | take_second[M];
+          we <= !d_rd_en[M];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (d_rd_en[M])
+          addr <= d_rd_addr[8*M +: 8];
+        else if (take_oldest[M])
+          addr <= wbb_head_addr[7:0];
+        else
+          addr <= wbb_head_addr[15:8];
+        wdata <= take_oldest[M] ? wbb_head_data[127:0] : wbb_head_data[255:128];
+      end
+
+      // RAM
+      wire [127:0] ram_data;
+
+      spr_sram_sp u_sram (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (ce),
+        .we      (we),
+        .addr    (addr),
+        .wdata   (wdata),
+        .rdata   (ram_data)
+      );
+
+      assign look_en[M] = ce & ~we;
+      assign look_addr[8*M +: 8] = addr;
+
+      reg          snap_hit;
+      reg  [127:0] snap_data;
+
+      always @(posedge clk) begin
+        snap_hit <= look_hit[M];
+        snap_data <= look_data[128*M +: 128];
+      end
+
+      // RD
+      reg  [127:0] read;
+
+      always @(posedge clk) begin
+        read <= snap_hit ? snap_data : ram_data;
+      end
+
+      assign rd_data[128*M +: 128] = read;
+    end
+  end
+
+  assign wbb_leave = {|take_second, |take_oldest};
+
+endmodule
