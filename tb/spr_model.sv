@@ -151,6 +151,7 @@ package spr_model_pkg;
     int cu_w;
     int cu_h;
     int scan;
+    bit scan_unsure;
     bit rebuilt[32][32];
 
     bit [6:0] errors;
@@ -173,6 +174,7 @@ package spr_model_pkg;
       pred_count = 0;
       cu_valid = 0;
       scan = 0;
+      scan_unsure = 0;
       errors = 0;
       strings = 0;
       dropped_strings = 0;
@@ -315,6 +317,7 @@ package spr_model_pkg;
       cu_w = w;
       cu_h = h;
       scan = 0;
+      scan_unsure = 0;
     endfunction
 
     function spr_string string_command(bit [63:0] word);
@@ -347,6 +350,7 @@ package spr_model_pkg;
         return s;
       end
 
+      if (scan_unsure) note($sformatf("string %0d: scan position after a bad index", s.id));
       s.has_cu = 1;
       s.cu_x = cu_x;
       s.cu_y = cu_y;
@@ -361,7 +365,7 @@ package spr_model_pkg;
           s.dropped = 1;
           s.errors[ERR_PRED_INDEX] = 1;
           s.timing_known = 0;
-          note($sformatf("string %0d: scan position after a bad index", s.id));
+          scan_unsure = 1;
         end else begin
           s.vx = rx;
           s.vy = ry;
@@ -506,7 +510,6 @@ package spr_model_pkg;
         known = 1;
       end
       if (s.undefined) known = 0;
-      if (!known) value = 0;
       if (plane == LUMA) begin
         luma[s.slot][dy][dx] = value[7:0];
         luma_known[s.slot][dy][dx] = known;
