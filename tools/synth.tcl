@@ -67,23 +67,33 @@ report_cell_usage > $out_dir/cell_usage.txt
 report_check_types > $out_dir/design_rules.txt
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 
-# Cells by module, from the instance names of the flat netlist
+# Cells and flops by module, two levels deep, from the flat netlist's names
 set handle [open $out_dir/spr_recon.v]
 set text [read $handle]
 close $handle
-set count [dict create]
+set cells [dict create]
+set flops [dict create]
 foreach {line cell name} [regexp -all -inline -line {^\s+(\w+)\s+\\?(\S+)\s*\($} $text] {
   if {$cell in {module input output wire}} continue
-  set parts [split $name .]
-  set module [expr {[llength $parts] > 1 ? [lindex $parts 0] : "(top)"}]
-  dict incr count $module
+  set parts [lrange [split $name .] 0 end-1]
+  set modules [expr {[llength $parts] ? [lindex $parts 0] : "(top)"}]
+  if {[string match u_* [lindex $parts 1]]} { lappend modules [join [lrange $parts 0 1] .] }
+  foreach module $modules {
+    dict incr cells $module
+    dict incr flops $module [string match DFF* $cell]
+  }
 }
 set handle [open $out_dir/cells_by_module.txt w]
-puts $handle [format "%-24s %8s" instance cells]
+puts $handle [format "%-32s %8s %8s" instance cells flops]
 set total 0
-foreach module [lsort [dict keys $count]] {
-  puts $handle [format "%-24s %8d" $module [dict get $count $module]]
-  incr total [dict get $count $module]
+set total_flops 0
+foreach module [lsort [dict keys $cells]] {
+  set label [expr {[string match *.* $module] ? "  $module" : $module}]
+  puts $handle [format "%-32s %8d %8d" $label [dict get $cells $module] [dict get $flops $module]]
+  if {![string match *.* $module]} {
+    incr total [dict get $cells $module]
+    incr total_flops [dict get $flops $module]
+  }
 }
-puts $handle [format "%-24s %8d" total $total]
+puts $handle [format "%-32s %8d %8d" total $total $total_flops]
 close $handle
