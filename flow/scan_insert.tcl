@@ -25,7 +25,8 @@ foreach inst [$block getInsts] {
   }
   set twin_name ""
   foreach {flop scan} $scan_twins {
-    if {[regsub "^${flop}(_ASAP7_75t_\[RL\])$" $name "${scan}\\1" twin_name]} {
+    if {[regexp "^${flop}(_ASAP7_75t_\[RL\])$" $name -> suffix]} {
+      set twin_name $scan$suffix
       break
     }
   }
