@@ -82,51 +82,43 @@ proc tree_nets {root} {
 }
 
 # Macro clock pins onto the tree
-# A macro clock pin loads a leaf as much as 40 registers do, so each macro
-# gets a buffer of its own beside the leaf buffer nearest to it, on the same
-# parent net. Its pins then see about the latency of that leaf's registers.
+# A macro clock pin loads a leaf as much as 40 registers do, so each pin
+# gets a buffer of its own beside the nearest leaf buffer, driven from the same
+# net. The pin then sees about the latency of that leaf's registers. A leaf
+# whose buffer hangs on another leaf is passed over, because the pin would
+# come one stage late there.
 set macro_buffer BUFx12f_ASAP7_75t_L
 set dbu [$block getDefUnits]
 set leaves [leaf_nets]
-set macro_pins {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
-  dict lappend macro_pins [$iterm getInst] $iterm
-  dict set macro_roots [$iterm getInst] $root
-}
-dict for {inst iterms} $macro_pins {
-  set root [dict get $macro_roots $inst]
-  lassign [center [[lindex $iterms 0] getBBox]] pin_x pin_y
-  set best NULL
+  lassign [center [$iterm getBBox]] pin_x pin_y
+  set parent $root
+  set location [list $pin_x $pin_y]
   set best_distance inf
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
     if {![dict exists $leaves $net] || $driver eq "NULL"} {
       continue
     }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [dict exists $leaves [$input getNet]]} {
+      continue
+    }
     lassign [center [[$driver getInst] getBBox]] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $driver
+      set parent [$input getNet]
+      set location [list $x $y]
       set best_distance $distance
     }
   }
-  set parent $root
-  set location [list $pin_x $pin_y]
-  if {$best ne "NULL"} {
-    set parent [[[$best getInst] findITerm A] getNet]
-    set location [center [[$best getInst] getBBox]]
-  }
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $parent
-    lappend pins [sta::db_to_sta_pin $iterm]
-  }
-  set name [$inst getName]
-  insert_buffer -buffer_cell $macro_buffer -load_pins $pins \
+  $iterm connect $parent
+  insert_buffer -buffer_cell $macro_buffer -load_pins [sta::db_to_sta_pin $iterm] \
     -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
     -buffer_name clkmacro -net_name clkmacro
-  puts [format "  %s on %s, leaf buffer %.1f um away" $name [$parent getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "  %s/%s on %s, leaf buffer %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$parent getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Constraints again with the tree, then repair
