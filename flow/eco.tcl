@@ -27,9 +27,11 @@ read_spef $results_dir/eco_before.spef
 puts "Before the ECO\n[corner_slacks]"
 
 # Repair
+# No margin here: the round mends only what misses on the routed wires, and
+# every cell it adds costs a reroute.
 set before [placement_state]
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin 10
+repair_timing -setup -hold -setup_margin 0 -hold_margin 0
 
 # Only new and resized cells may move
 set locked {}
