@@ -1,7 +1,8 @@
 // Fetch and align of one pipe
 //
-// At AL1 the source words are put in order, each from its macro's read data or
-// from a recent merged group, and the run is shifted down by the source offset
+// At AL1 the source words are put in order, each from its macro's read data,
+// a write-back buffer match or a recent merged group, and the run is shifted
+// down by the source offset
 // so that the first source element sits in lane 0. Literal beats replace the
 // shifted run there. AL2 turns the run up to the beat's first lane.
 module spr_align #(
@@ -27,8 +28,10 @@ module spr_align #(
   input  wire [3:0]         d_src_off,
   input  wire [EW*G-1:0]    d_lit,
 
-  // read words and merged groups of the last three slots
+  // read words, buffer matches and merged groups of the last three slots
   input  wire [128*NM-1:0]  rd_data,
+  input  wire [NSW-1:0]     fwd_hit,
+  input  wire [128*NSW-1:0] fwd_data,
   input  wire [3*EW*G-1:0]  line_data,
 
   // beat placed at its lanes
@@ -84,7 +87,7 @@ module spr_align #(
   for (u = 0; u < NSW; u = u + 1) begin : order
     wire [2:0]    age   = rd_age[3*u +: 3];
     wire [1:0]    entry = age[1:0] + 2'd1;
-    wire [127:0]  read  = rd_data[128*rd_macro[MW*u +: MW] +: 128];
+    wire [127:0]  read  = fwd_hit[u] ? fwd_data[128*u +: 128] : rd_data[128*rd_macro[MW*u +: MW] +: 128];
     wire [127:0]  line;
 
     if (G * EW > 128) begin : pair

@@ -39,8 +39,10 @@ module spr_merge #(
   input  wire [WPG-1:0]      d_old_hold,
   input  wire [6:0]          d_hist_d,
 
-  // read words and the aligned beat
+  // read words, buffer matches of the old words, and the aligned beat
   input  wire [128*NM-1:0]   rd_data,
+  input  wire [WPG-1:0]      fwd_hit,
+  input  wire [128*WPG-1:0]  fwd_data,
   input  wire [EW*G-1:0]     aligned,
 
   // merged groups of the last three slots, newest first
@@ -155,7 +157,7 @@ module spr_merge #(
 
     always @(posedge clk) begin
       if (!rd_old_hold[i])
-        al1_old[128*i +: 128] <= rd_data[128*macro +: 128];
+        al1_old[128*i +: 128] <= fwd_hit[i] ? fwd_data[128*i +: 128] : rd_data[128*macro +: 128];
     end
   end
 

@@ -9,6 +9,7 @@ module spr_pipe #(
   localparam MW    = PLANE ? 2 : 3,
   localparam NM    = 2 * NB,
   localparam NSW   = PLANE ? 2 : 3,
+  localparam NP    = NSW + WPG,
   localparam RB    = PLANE ? 6 : 7,
   localparam CB    = PLANE ? 3 : 2
 ) (
@@ -148,11 +149,14 @@ module spr_pipe #(
   wire [15:0]        wbb_head_addr;
   wire [255:0]       wbb_head_data;
   wire [1:0]         wbb_leave;
-  wire [NM-1:0]      look_en;
-  wire [8*NM-1:0]    look_addr;
-  wire [NM-1:0]      look_hit;
-  wire [128*NM-1:0]  look_data;
+  wire [NP-1:0]      look_en;
+  wire [MW*NP-1:0]   look_macro;
+  wire [8*NP-1:0]    look_addr;
+  wire [NP-1:0]      look_hit;
+  wire [128*NP-1:0]  look_data;
   wire [128*NM-1:0]  rd_data;
+  wire [NP-1:0]      fwd_hit;
+  wire [128*NP-1:0]  fwd_data;
 
   wire [WPG-1:0]     wb_valid;
   wire [MW*WPG-1:0]  wb_macro;
@@ -165,16 +169,22 @@ module spr_pipe #(
     .scan_en        (scan_en),
     .d_rd_en        (d_rd_en),
     .d_rd_addr      (d_rd_addr),
+    .d_src_macro    (d_src_macro),
+    .d_slot         (d_slot),
+    .d_col          (d_col),
     .wbb_head_valid (wbb_head_valid),
     .wbb_head_macro (wbb_head_macro),
     .wbb_head_addr  (wbb_head_addr),
     .wbb_head_data  (wbb_head_data),
     .wbb_leave      (wbb_leave),
     .look_en        (look_en),
+    .look_macro     (look_macro),
     .look_addr      (look_addr),
     .look_hit       (look_hit),
     .look_data      (look_data),
-    .rd_data        (rd_data)
+    .rd_data        (rd_data),
+    .fwd_hit        (fwd_hit),
+    .fwd_data       (fwd_data)
   );
 
   spr_wbb #(.PLANE(PLANE), .LANES(LANES)) u_wbb (
@@ -191,6 +201,7 @@ module spr_pipe #(
     .head_data  (wbb_head_data),
     .leave      (wbb_leave),
     .look_en    (look_en),
+    .look_macro (look_macro),
     .look_addr  (look_addr),
     .look_hit   (look_hit),
     .look_data  (look_data),
@@ -216,6 +227,8 @@ module spr_pipe #(
     .d_src_off   (d_src_off),
     .d_lit       (d_lit),
     .rd_data     (rd_data),
+    .fwd_hit     (fwd_hit[NSW-1:0]),
+    .fwd_data    (fwd_data[128*NSW-1:0]),
     .line_data   (line_data),
     .aligned     (aligned)
   );
@@ -237,6 +250,8 @@ module spr_pipe #(
     .d_old_hold (d_old_hold),
     .d_hist_d   (d_hist_d),
     .rd_data    (rd_data),
+    .fwd_hit    (fwd_hit[NP-1:NSW]),
+    .fwd_data   (fwd_data[128*NP-1:128*NSW]),
     .aligned    (aligned),
     .line_data  (line_data),
     .out_push   (merged_push),

@@ -2,15 +2,20 @@
 //
 // Two slots of banks, each behind its input registers. A macro that the beat
 // reads takes the read, and otherwise writes the oldest or second-oldest
-// buffered word for it. At the read edge the buffer's youngest match for the
-// read address is captured beside the macro, and at RD it overrides the macro
-// data.
+// buffered word for it. Each word that the beat reads, source words first and
+// then old words, is also looked up in the write-back buffer at the read edge,
+// and the youngest match rides beside the macro data to AL1, where it wins.
 module spr_store #(
   parameter  PLANE = 0,
   parameter  LANES = 32,
+  localparam EW    = PLANE ? 16 : 8,
+  localparam G     = PLANE ? LANES / 4 : LANES,
+  localparam WPG   = G * EW / 128,
   localparam NB    = PLANE ? 2 : 4,
   localparam MW    = PLANE ? 2 : 3,
-  localparam NM    = 2 * NB
+  localparam NM    = 2 * NB,
+  localparam NSW   = PLANE ? 2 : 3,
+  localparam NP    = NSW + WPG
 ) (
   input  wire              clk,
   input  wire              rst,
@@ -19,6 +24,9 @@ module spr_store #(
   // macro reads of the issued beat
   input  wire [NM-1:0]     d_rd_en,
   input  wire [8*NM-1:0]   d_rd_addr,
+  input  wire [3*NSW-1:0]  d_src_macro,
+  input  wire              d_slot,
+  input  wire [2:0]        d_col,
 
   // write-back buffer head
   input  wire [1:0]        wbb_head_valid,
@@ -27,18 +35,22 @@ module spr_store #(
   input  wire [255:0]      wbb_head_data,
   output wire [1:0]        wbb_leave,
 
-  // write-back buffer forwarding
-  output wire [NM-1:0]     look_en,
-  output wire [8*NM-1:0]   look_addr,
-  input  wire [NM-1:0]     look_hit,
-  input  wire [128*NM-1:0] look_data,
+  // write-back buffer forwarding, one lookup per word read
+  output reg  [NP-1:0]     look_en,
+  output reg  [MW*NP-1:0]  look_macro,
+  output reg  [8*NP-1:0]   look_addr,
+  input  wire [NP-1:0]     look_hit,
+  input  wire [128*NP-1:0] look_data,
 
-  // read words, one per macro
-  output wire [128*NM-1:0] rd_data
+  // read words, one per macro, and buffer matches, one per word read
+  output wire [128*NM-1:0] rd_data,
+  output reg  [NP-1:0]     fwd_hit,
+  output reg  [128*NP-1:0] fwd_data
 );
 
   genvar s;
   genvar b;
+  genvar p;
 
   wire [NM-1:0] take_oldest;
   wire [NM-1:0] take_second;
@@ -96,22 +108,11 @@ module spr_store #(
         .rdata   (ram_data)
       );
 
-      assign look_en[M] = ce & ~we;
-      assign look_addr[8*M +: 8] = addr;
-
-      reg          snap_hit;
-      reg  [127:0] snap_data;
-
-      always @(posedge clk) begin
-        snap_hit <= look_hit[M];
-        snap_data <= look_data[128*M +: 128];
-      end
-
       // RD
       reg  [127:0] read;
 
       always @(posedge clk) begin
-        read <= snap_hit ? snap_data : ram_data;
+        read <= ram_data;
       end
 
       assign rd_data[128*M +: 128] = read;
@@ -119,5 +120,51 @@ module spr_store #(
   end
 
   assign wbb_leave = {|take_second, |take_oldest};
+
+  // ADR: macro and address of each word read
+  wire [MW*NP-1:0] word_macro;
+
+  for (p = 0; p < NSW; p = p + 1) begin : source_word
+    assign word_macro[MW*p +: MW] = d_src_macro[3*p +: MW];
+  end
+
+  for (p = 0; p < WPG; p = p + 1) begin : old_word
+    wire [MW-2:0] bank;
+
+    if (WPG == 2) begin : pair
+      assign bank = {d_col[0], p == 1};
+    end else begin : single
+      assign bank = d_col[MW-2:0];
+    end
+
+    assign word_macro[MW*(NSW+p) +: MW] = {d_slot, bank};
+  end
+
+  for (p = 0; p < NP; p = p + 1) begin : lookup
+    wire [MW-1:0] macro = word_macro[MW*p +: MW];
+
+    always @(posedge clk) begin
+      if (rst)
+        look_en[p] <= 1'b0;
+      else
+        look_en[p] <= d_rd_en[macro];
+    end
+
+    always @(posedge clk) begin
+      look_macro[MW*p +: MW] <= macro;
+      look_addr[8*p +: 8] <= d_rd_addr[8*macro +: 8];
+    end
+  end
+
+  // RAM and RD: buffer matches held beside the read words
+  reg  [NP-1:0]     snap_hit;
+  reg  [128*NP-1:0] snap_data;
+
+  always @(posedge clk) begin
+    snap_hit <= look_hit;
+    snap_data <= look_data;
+    fwd_hit <= snap_hit;
+    fwd_data <= snap_data;
+  end
 
 endmodule

@@ -4,16 +4,16 @@
 // read. Entries stay where they were written in a ring, and the two oldest are
 // offered to the store, which may take either. When only the second leaves,
 // the oldest moves into its place so that the live entries stay contiguous.
-// A read of a macro is served by the youngest entry for the same word.
+// Each word read is served by the youngest entry for the same word.
 module spr_wbb #(
   parameter  PLANE = 0,
   parameter  LANES = 32,
   localparam EW    = PLANE ? 16 : 8,
   localparam G     = PLANE ? LANES / 4 : LANES,
   localparam WPG   = G * EW / 128,
-  localparam NB    = PLANE ? 2 : 4,
   localparam MW    = PLANE ? 2 : 3,
-  localparam NM    = 2 * NB,
+  localparam NSW   = PLANE ? 2 : 3,
+  localparam NP    = NSW + WPG,
   localparam N     = PLANE ? 12 : 20
 ) (
   input  wire               clk,
@@ -33,17 +33,18 @@ module spr_wbb #(
   output wire [255:0]       head_data,
   input  wire [1:0]         leave,
 
-  // forwarding to the macro reads
-  input  wire [NM-1:0]      look_en,
-  input  wire [8*NM-1:0]    look_addr,
-  output wire [NM-1:0]      look_hit,
-  output wire [128*NM-1:0]  look_data,
+  // forwarding to the words read
+  input  wire [NP-1:0]      look_en,
+  input  wire [MW*NP-1:0]   look_macro,
+  input  wire [8*NP-1:0]    look_addr,
+  output wire [NP-1:0]      look_hit,
+  output wire [128*NP-1:0]  look_data,
 
   output reg  [4:0]         wbb_count
 );
 
   genvar p;
-  genvar m;
+  genvar r;
 
   // Ring pointers, one-hot
   reg  [N-1:0] head;
@@ -193,7 +194,7 @@ module spr_wbb #(
     end
   end
 
-  for (m = 0; m < NM; m = m + 1) begin : look
+  for (r = 0; r < NP; r = r + 1) begin : look
     wire [N-1:0]   match;
     wire [2*N-1:0] ranked;
     wire [2*N-1:0] above;
@@ -201,7 +202,8 @@ module spr_wbb #(
     reg  [127:0]   data;
 
     for (p = 0; p < N; p = p + 1) begin : compare
-      assign match[p] = valid[p] && entry_macro[MW*p +: MW] == m && entry_addr[8*p +: 8] == look_addr[8*m +: 8];
+      assign match[p] = valid[p] && entry_macro[MW*p +: MW] == look_macro[MW*r +: MW] &&
+                        entry_addr[8*p +: 8] == look_addr[8*r +: 8];
     end
 
     assign ranked = {match & below_tail, match & ~below_tail};
@@ -223,8 +225,8 @@ module spr_wbb #(
         data = data | {128{chosen[q] | chosen[N+q]}} & entry_data[128*q +: 128];
     end
 
-    assign look_hit[m] = look_en[m] & |match;
-    assign look_data[128*m +: 128] = data;
+    assign look_hit[r] = look_en[r] & |match;
+    assign look_data[128*r +: 128] = data;
   end
 
 endmodule
