@@ -2,9 +2,9 @@
 //
 // At AL1 the source words are put in order, each from its macro's read data,
 // a write-back buffer match or a recent merged group, and the run is shifted
-// down by the source offset
-// so that the first source element sits in lane 0. Literal beats replace the
-// shifted run there. AL2 turns the run up to the beat's first lane.
+// down by the source offset so that the first source element sits in lane 0.
+// Literal beats replace the shifted run there. AL2 turns the run up to the
+// beat's first lane.
 module spr_align #(
   parameter  PLANE = 0,
   parameter  LANES = 32,

@@ -1,4 +1,4 @@
-// One plane's pipe: address generation, store, write-back buffer, align, merge and output queue
+// One plane's pipe, from address generation to the east port
 module spr_pipe #(
   parameter  PLANE = 0,
   parameter  LANES = 32,
