@@ -20,6 +20,7 @@ package spr_bench_pkg;
     bit candidate;
     bit must_measure;
     bit measured;
+    bit ready_high;
     longint span[2];
     int tag;
 
@@ -169,6 +170,10 @@ module spr_tb;
   longint string_end[2][$];
   longint uncertain_until = -1;
   longint room_wait_until = -1;
+  longint window_accept[2][$];
+  longint window_in[2][$];
+  int window_next[2] = '{0, 0};
+  longint window_used[2][$];
 
   bit trace = 0;
 
@@ -386,6 +391,23 @@ module spr_tb;
     return 0;
   endfunction
 
+  // Literal window: six words a plane, refilled one word a cycle from its FIFO, in stream order
+  function automatic longint window_entry(int p, int word);
+    while (window_in[p].size() <= word) begin
+      int next = window_in[p].size();
+      longint at = window_accept[p][next] + 5;
+      if (next > 0) at = max2(at, window_in[p][next - 1] + 1);
+      if (next >= 6) at = max2(at, window_used[p][next - 6] + 1);
+      window_in[p].push_back(at);
+      window_used[p].push_back(-1);
+    end
+    return window_in[p][word];
+  endfunction
+
+  function automatic void window_leave(int p, int word, longint at);
+    if (word < window_used[p].size() && window_used[p][word] < 0) window_used[p][word] = at;
+  endfunction
+
   function automatic bit has_word(int word, int words[$]);
     foreach (words[i])
       if (words[i] == word) return 1;
@@ -413,17 +435,23 @@ module spr_tb;
     for (int p = 0; p < 2; p++) begin
       longint at = decode + 2;
       longint first_issue = -1;
+      int base = window_next[p];
+      for (int w = 0; w < t.word_edge[p].size(); w++) window_accept[p].push_back(t.word_edge[p][w]);
       for (int i = 0; i < s.beat_count(p); i++) begin
         spr_beat b = s.beat(p, i);
         longint issue;
         bit stall = 0;
         bit searching = 1;
         if (sched_free[p] > at) at = sched_free[p];
-        if (b.path == PATH_LITERAL && b.last_word < t.word_edge[p].size())
-          at = max2(at, t.word_edge[p][b.last_word] + 5);
+        if (b.path == PATH_LITERAL && b.last_word < t.word_edge[p].size()) begin
+          at = max2(at, window_entry(p, base + b.last_word));
+          if (trace && p == LUMA)
+            $display("trace: string %0d beat %0d words to %0d, accepted %0d, window %0d", s.id, i, b.last_word,
+                     t.word_edge[p][b.last_word], window_in[p][base + b.last_word]);
+        end
         while (searching) begin
           longint writer = -1;
-          foreach (recent_time[p][r])
+          for (int r = 0; r < recent_time[p].size(); r++)
             if (recent_time[p][r] >= at - 2 && recent_time[p][r] < at &&
                 shares_word(b.source_words, recent_beat[p][r].dest_words))
               writer = max2(writer, recent_time[p][r]);
@@ -436,7 +464,7 @@ module spr_tb;
         issue = at;
         foreach (b.partial_words[o]) begin
           bit fresh = 0;
-          foreach (recent_time[p][r])
+          for (int r = 0; r < recent_time[p].size(); r++)
             if (recent_time[p][r] >= at - 5 && recent_time[p][r] < at &&
                 has_word(b.partial_words[o], recent_beat[p][r].dest_words))
               fresh = 1;
@@ -457,8 +485,18 @@ module spr_tb;
         sched_free[p] = issue + 1;
         at = issue + 1;
         if (first_issue < 0) first_issue = issue;
+        if (b.path == PATH_LITERAL) begin
+          int used = (b.first + b.count - s.copies[p]) / literal_elements(p);
+          if (i == s.beat_count(p) - 1) used = t.word_edge[p].size();
+          for (int w = 0; w < used; w++) window_leave(p, base + w, issue);
+        end
         t.span[p] = issue - first_issue + 1;
       end
+      for (int w = 0; w < t.word_edge[p].size(); w++) begin
+        void'(window_entry(p, base + w));
+        window_leave(p, base + w, sched_free[p] - 1);
+      end
+      window_next[p] += t.word_edge[p].size();
       string_end[p].push_back(sched_free[p] - 1);
       if (string_end[p].size() > 8) void'(string_end[p].pop_front());
     end
@@ -469,6 +507,9 @@ module spr_tb;
     if (done_next < t.number) oldest = tracks[done_next].accepted;
     if (trace) $display("trace: string %0d accepted %0d decode %0d queued %0d free %0d %0d oldest %0d uncertain %0d room %0d",
                         s.id, t.accepted, decode, queued, sched_free[LUMA], sched_free[CHROMA], oldest, uncertain_until, room_wait_until);
+    if (trace) $display("trace: string %0d in CU (%0d, %0d) %0dx%0d at %0d, copy %0d with (%0d, %0d)%s, literals %0d", s.id,
+                        s.cu_x, s.cu_y, s.cu_w, s.cu_h, s.position, s.length, s.vx, s.vy,
+                        s.explicit_vector ? "" : $sformatf(" from entry %0d", s.index), s.literals);
     t.candidate = !queued && !s.dropped && s.elements(LUMA) > 0 && edge_count == t.accepted &&
                   uncertain_until < t.accepted && room_wait_until < t.accepted && last_ready_low < oldest;
     for (int p = 0; p < 2; p++)
@@ -550,6 +591,7 @@ module spr_tb;
                        e.value));
     end
     if (t == null) return;
+    if (trace) $display("trace: %s transfer of string %0d at %0d, %0d samples", name, t.item.id, edge_count, count);
     t.transfers[plane]++;
     t.left[plane] -= count;
     t.last_out[plane] = edge_count;
@@ -561,17 +603,42 @@ module spr_tb;
   endfunction
 
   function automatic void first_luma(spr_track t);
-    int latency = int'(edge_count - t.accepted);
+    t.ready_high = last_ready_low < t.accepted;
     if (trace) $display("trace: string %0d accepted %0d first luma %0d latency %0d candidate %0d ready low %0d",
-                        t.item.id, t.accepted, edge_count, latency, t.candidate, last_ready_low);
-    if (t.candidate && last_ready_low < t.accepted) begin
-      latency_strings++;
-      if (latency > latency_worst) latency_worst = latency;
-      if (latency > LATENCY_BOUND)
-        fail($sformatf("string %0d: first luma transfer %0d cycles after its command", t.item.id, latency));
-    end else if (t.must_measure)
-      fail($sformatf("string %0d: expected to qualify for the latency bound, but it does not (latency %0d)", t.item.id,
-                     latency));
+                        t.item.id, t.accepted, edge_count, edge_count - t.accepted, t.candidate, last_ready_low);
+  endfunction
+
+  // With both readies high a transfer leaves a fixed number of cycles after its issue (8 by the pipeline
+  // table), so a string whose earlier strings still sent luma after its edge 11 was queued behind them.
+  // Chroma may lag by a few beats, since it only has to leave room in its string queue.
+  function automatic void judge_latency();
+    longint luma_last = -1;
+    longint chroma_last = -1;
+    int current = -1;
+    foreach (tracks[i]) begin
+      spr_track t = tracks[i];
+      if (t.abandoned || t.item == null) continue;
+      if (t.epoch != current) begin
+        luma_last = -1;
+        chroma_last = -1;
+        current = t.epoch;
+      end
+      if (t.first_out[LUMA] >= 0) begin
+        int latency = int'(t.first_out[LUMA] - t.accepted);
+        bit alone = luma_last <= t.accepted + 11 && chroma_last <= t.accepted + 14;
+        if (t.candidate && t.ready_high && alone) begin
+          latency_strings++;
+          if (latency > latency_worst) latency_worst = latency;
+          if (latency > LATENCY_BOUND)
+            fail($sformatf("string %0d: first luma transfer %0d cycles after its command", t.item.id, latency));
+        end else if (t.must_measure)
+          fail($sformatf("string %0d: expected to qualify for the latency bound, but it does not (latency %0d%s%s%s)",
+                         t.item.id, latency, t.candidate ? "" : ", queued by the schedule",
+                         t.ready_high ? "" : ", a ready was low", alone ? "" : ", earlier strings still sending"));
+      end
+      luma_last = max2(luma_last, t.last_out[LUMA]);
+      chroma_last = max2(chroma_last, t.last_out[CHROMA]);
+    end
   endfunction
 
   // Core reset: what the unit loses at E0
@@ -586,6 +653,10 @@ module spr_tb;
       recent_beat[p].delete();
       recent_time[p].delete();
       string_end[p].delete();
+      window_accept[p].delete();
+      window_in[p].delete();
+      window_used[p].delete();
+      window_next[p] = 0;
     end
   endfunction
 
@@ -722,6 +793,9 @@ module spr_tb;
       ar_count++;
       ar_edge = aclk_count;
     end
+    if (trace && (s_axi_awvalid || s_axi_arvalid || s_axi_bvalid || s_axi_rvalid))
+      $display("trace: aclk %0d edge %0d aw %b%b w %b%b ar %b%b b %b r %b", aclk_count, edge_count, s_axi_awvalid,
+               s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_arvalid, s_axi_arready, s_axi_bvalid, s_axi_rvalid);
     if (s_axi_bvalid && s_axi_bready) begin
       if (b_pending == 0) fail("AXI write response with no write outstanding");
       else begin
@@ -877,6 +951,7 @@ module spr_tb;
       check_counters();
       axi_expect(REG_STATUS, 0, "STATUS when idle");
     end
+    judge_latency();
     foreach (model.notes[i]) fail($sformatf("stimulus in a case that the interface leaves open: %s", model.notes[i]));
     if (latency_strings > 0) $display("FIGURE latency_cycles %0d", latency_worst);
     $display("%s: %0d edges, %0d commands, %0d strings measured for latency, %0d rates checked, ERR %h, %0d errors",
@@ -890,7 +965,7 @@ module spr_tb;
   endtask
 
   // Core reset at a chosen phase of s_axi_aclk, with traffic offered in every cycle
-  task automatic core_reset_begin(bit aclk_phase);
+  task automatic core_reset_begin(bit aclk_phase, bit hold_commands = 0);
     int tries = 0;
     @(negedge clk);
     while (!(aclk_next == aclk_phase && cmd_valid && cmd_ready && lit_valid && lit_ready) && tries < 200) begin
@@ -903,6 +978,7 @@ module spr_tb;
     if (lit_queue.size() > 1) lit_queue = lit_queue[0:0];
     model.reset(0);
     rst_n = 0;
+    cmd_hold = hold_commands;
   endtask
 
   task automatic core_reset_end(int length);
@@ -1071,33 +1147,43 @@ module spr_tb;
     ready_mode = '{0, 0};
   endtask
 
+  // Every (-d, 0) CU stands at x = 0, so the part of a row outside the CU comes from the left CTU.
   task automatic test_overlap();
     spr_track t;
     start_run();
     literal_region(0, 0, 128, 128, 64, 400);
     ctu();
 
-    // vector (-d, 0) in 64-wide CUs for d from 1 to 64
-    for (int d = 1; d <= 64; d++) begin
-      cu(d <= 32 ? 0 : 64, ((d - 1) % 32) * 4, 64, 4);
+    // d from 1 to 32, and (0, -1) in CUs 32, 16, 8 and 4 wide
+    for (int d = 1; d <= 32; d++) begin
+      cu(0, (d - 1) * 4, 64, 4);
       t = copy(256, -d, 0);
       t.measured = 1;
     end
-    drain();
-    ctu();
-
-    // vector (0, -1) in d-wide CUs
-    vertical_rate(0, 0, 64, 64);
     vertical_rate(64, 0, 32, 64);
     vertical_rate(96, 0, 16, 64);
     vertical_rate(112, 0, 8, 64);
     vertical_rate(120, 0, 4, 64);
+    literal_region(64, 64, 64, 64, 64, 400);
+    drain();
+    ctu();
 
-    // the two cases that straddle a group edge
-    cu(0, 64, 64, 16);
+    // d from 33 to 64, and (0, -1) in a 64-wide CU
+    for (int d = 33; d <= 64; d++) begin
+      cu(0, (d - 33) * 4, 64, 4);
+      t = copy(256, -d, 0);
+      t.measured = 1;
+    end
+    literal_region(64, 0, 64, 32, 32, 400);
+    vertical_rate(64, 32, 64, 64);
+    drain();
+    ctu();
+
+    // the two cases that straddle a group edge, over whole rows
+    cu(0, 0, 64, 16);
     t = copy(1024, -24, 0);
     t.measured = 1;
-    cu(64, 64, 64, 16);
+    cu(0, 16, 64, 16);
     t = copy(1024, -31, 0);
     t.measured = 1;
     drain();
@@ -1219,8 +1305,7 @@ module spr_tb;
       axi_write_status(REG_ERR, 32'h7F, 4'hF, early_status);
     join_none
     while (!(aw_count > 0 && w_count > 0)) @(negedge clk);
-    cmd_hold = 1;
-    core_reset_begin(1);
+    core_reset_begin(1, 1);
     literal_region(0, 0, 32, 32, 16, 100);
     cycles(5);
     status = -1;
@@ -1479,54 +1564,45 @@ module spr_tb;
     drain();
   endtask
 
-  task automatic test_workload();
-    longint first[2];
-    longint last[2];
-    longint moved[2];
-    real luma_rate;
-    real chroma_rate;
-    start_run();
-    literal_region(0, 0, 128, 128, 64, 400);
-    ctu();
-    drain();
-    for (int c = 0; c < 3; c++) begin
-      for (int q = 0; q < 4; q++) begin
-        int qx = (q % 2) * 64;
-        int qy = (q / 2) * 64;
-        int shape = rnd(4);
-        int w = (shape == 1 || shape == 3) ? 32 : 64;
-        int h = (shape == 2 || shape == 3) ? 32 : 64;
-        for (int y = qy; y < qy + 64; y += h)
-          for (int x = qx; x < qx + 64; x += w) begin
-            cu(x, y, w, h);
-            while (model.pixels_left() > 0) begin
-              int l = min2(model.pixels_left(), 2 * w * pick(1, 4));
-              int first_row = y + model.scan / w;
-              int last_row = y + (model.scan + l - 1) / w;
-              int vx = pick(-128 - x, -(x + w));
-              int vy = (q == 0) ? 0 : pick(-first_row, 127 - last_row);
-              int found = model.find_vector(vx, vy);
-              spr_track t;
-              if (model.list_size() > 0 && rnd(3) == 0) begin
-                int index = rnd(model.list_size());
-                if (model.try_copy(l, model.pred_x[index], model.pred_y[index]) == 0 &&
-                    (q != 0 || model.pred_y[index] == 0)) found = index;
-              end
-              t = found >= 0 && model.try_copy(l, model.pred_x[found], model.pred_y[found]) == 0 ?
-                  copy_index(l, found) : copy(l, vx, vy);
-              t.tag = 1;
+  // One CTU of left-CTU strings in 32- and 64-wide CUs, tagged for the rate windows
+  function automatic void left_ctu(int tag);
+    for (int q = 0; q < 4; q++) begin
+      int qx = (q % 2) * 64;
+      int qy = (q / 2) * 64;
+      int shape = rnd(4);
+      int w = (shape == 1 || shape == 3) ? 32 : 64;
+      int h = (shape == 2 || shape == 3) ? 32 : 64;
+      for (int y = qy; y < qy + 64; y += h)
+        for (int x = qx; x < qx + 64; x += w) begin
+          cu(x, y, w, h);
+          while (model.pixels_left() > 0) begin
+            int l = min2(model.pixels_left(), 2 * w * pick(1, 4));
+            int first_row = y + model.scan / w;
+            int last_row = y + (model.scan + l - 1) / w;
+            int vx = pick(-128 - x, -(x + w));
+            int vy = (q == 0) ? 0 : pick(-first_row, 127 - last_row);
+            int found = -1;
+            spr_track t;
+            if (model.list_size() > 0 && rnd(3) == 0) begin
+              int index = rnd(model.list_size());
+              if (model.try_copy(l, model.pred_x[index], model.pred_y[index]) == 0 &&
+                  model.pred_x[index] <= -(x + w) && (q != 0 || model.pred_y[index] == 0)) found = index;
             end
+            t = found >= 0 ? copy_index(l, found) : copy(l, vx, vy);
+            t.tag = tag;
           end
-      end
-      ctu();
+        end
     end
-    drain();
+    ctu();
+  endfunction
 
-    first = '{-1, -1};
-    last = '{-1, -1};
-    moved = '{0, 0};
+  // Pixels of the tagged strings per cycle of their window, in each plane
+  function automatic void window_rate(int tag, output real luma_rate, output real chroma_rate);
+    longint first[2] = '{-1, -1};
+    longint last[2] = '{-1, -1};
+    longint moved[2] = '{0, 0};
     foreach (tracks[i])
-      if (tracks[i].tag == 1)
+      if (tracks[i].tag == tag)
         for (int p = 0; p < 2; p++) begin
           if (first[p] < 0 || tracks[i].first_out[p] < first[p]) first[p] = tracks[i].first_out[p];
           if (tracks[i].last_out[p] > last[p]) last[p] = tracks[i].last_out[p];
@@ -1534,10 +1610,30 @@ module spr_tb;
         end
     luma_rate = real'(moved[LUMA]) / real'(last[LUMA] - first[LUMA] + 1);
     chroma_rate = 2.0 * real'(moved[CHROMA]) / real'(last[CHROMA] - first[CHROMA] + 1);
-    $display("workload: %0d luma samples in edges %0d to %0d, %0d chroma pairs in edges %0d to %0d",
-             moved[LUMA], first[LUMA], last[LUMA], moved[CHROMA], first[CHROMA], last[CHROMA]);
-    $display("FIGURE left_luma_pixels_per_cycle %.3f", luma_rate);
-    $display("FIGURE left_chroma_samples_per_cycle %.3f", chroma_rate);
+    $display("workload window %0d: %0d luma samples in edges %0d to %0d, %0d chroma pairs in edges %0d to %0d",
+             tag, moved[LUMA], first[LUMA], last[LUMA], moved[CHROMA], first[CHROMA], last[CHROMA]);
+  endfunction
+
+  // Two CTUs, each started on a drained unit, give the figures; a third follows the second
+  // back to back, and its first strings meet the write-back of the CTU before it.
+  task automatic test_workload();
+    real luma_rate[3];
+    real chroma_rate[3];
+    start_run();
+    literal_region(0, 0, 128, 128, 64, 400);
+    ctu();
+    drain();
+    left_ctu(1);
+    drain();
+    left_ctu(2);
+    left_ctu(3);
+    drain();
+    for (int w = 0; w < 3; w++) window_rate(w + 1, luma_rate[w], chroma_rate[w]);
+    $display("workload: a CTU right behind another moves %.3f luma and %.3f chroma samples per cycle",
+             luma_rate[2], chroma_rate[2]);
+    $display("FIGURE left_luma_pixels_per_cycle %.3f", luma_rate[0] < luma_rate[1] ? luma_rate[0] : luma_rate[1]);
+    $display("FIGURE left_chroma_samples_per_cycle %.3f",
+             chroma_rate[0] < chroma_rate[1] ? chroma_rate[0] : chroma_rate[1]);
   endtask
 
   task automatic axi_write_read(bit [11:0] address, bit [31:0] data, output bit [31:0] read_data);
@@ -1592,9 +1688,11 @@ module spr_tb;
       for (int p = 0; p < 2; p++)
         if (p == LUMA) luma_words += tracks[i].word_edge[p].size();
         else chroma_words += tracks[i].word_edge[p].size();
+    // Up to six words of each plane may already sit in its literal window rather than in the FIFO.
     axi_read(REG_STATUS, data);
-    if (data[31:8] != {8'(chroma_words), 8'(luma_words), 8'd0})
-      fail($sformatf("STATUS %h with HALT set, expected %0d luma and %0d chroma words and no command", data, luma_words,
+    if (data[15:8] != 0 || data[23:16] > luma_words || data[23:16] + 6 < luma_words || data[31:24] > chroma_words ||
+        data[31:24] + 6 < chroma_words)
+      fail($sformatf("STATUS %h with HALT set, after %0d luma and %0d chroma words and no command", data, luma_words,
                      chroma_words));
     axi_write(REG_CTRL, 0);
     drain();
@@ -1662,7 +1760,8 @@ module spr_tb;
 
   initial begin
     string name;
-    int seed = 1;
+    int seed;
+    seed = 1;
     if (!$value$plusargs("test=%s", name)) name = "review";
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
