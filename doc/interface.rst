@@ -261,9 +261,11 @@ and not served by the history). The unit reaches 12 cycles in that case.
 
 Strings whose sources lie in the left CTU move 32 luma pixels per cycle, and
 their chroma 8 pairs (16 samples) per cycle, in CUs of width 32 or 64. A
-source that trails its destination by ``d`` pixels in the CU's scan order
-(vector (-d, 0), or (0, -1) in a ``d``-wide CU, and the like) moves a full
-beat per cycle for any ``d`` from 1 to 64.
+source inside the current CU that trails its destination by ``d`` pixels in
+the CU's scan order (vector (-d, 0), or (0, -1) in a ``d``-wide CU, and the
+like) moves a full beat per cycle for any ``d`` from 1 to 64. Where the source
+of a row starts outside the CU (vector (-d, 0) at the start of each row), the
+part outside is read from the store, in beats cut at the CU's edge.
 
 Errors
 ------
