@@ -294,7 +294,7 @@ if {$is_placed} {
       }
       incr loads
       set inst [$term getInst]
-      if {[[$term getMTerm] getName] eq "SE"} {
+      if {[[$term getMTerm] getName] eq "SE" && [regexp $scan_master_pattern [[$inst getMaster] getName]]} {
         incr enables
         set deepest [expr {max($deepest, $depth)}]
       } elseif {[passes_through $inst]} {

@@ -9,8 +9,10 @@ set image_file [expr {[info exists ::env(PNR_IMAGE)] ? $::env(PNR_IMAGE) : "doc/
 read_technology
 read_def $def_file
 
-# Cells, macros and pins, without the supply grid that would cover them
-save_image -width 1600 \
+# Cells, macros and pins, without the supply grid that would cover them. The
+# detailed view draws cells that are smaller than a pixel.
+save_image -width 800 \
+  -display_option {{Misc/Detailed view} true} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
