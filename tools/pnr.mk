@@ -12,12 +12,13 @@ SYNTH_NETLIST ?= $(BUILD)/synth/spr_recon.v
 PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_THREADS ?= 8
+PNR_CPUS ?= 0-7
 
 FLOORPLAN_DEF := $(PNR_DIR)/1_floorplan.def
 PLACED_DEF := $(PNR_DIR)/5_place.def
 
 PNR_ENV := PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_LIBSET=$(LIBSET)
-PNR_RUN := $(PNR_ENV) laypnr -exit -no_splash -threads $(PNR_THREADS)
+PNR_RUN := $(PNR_ENV) taskset -c $(PNR_CPUS) laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_COMMON := flow/settings.tcl flow/load.tcl constraints/flow.sdc constraints/func.sdc \
   $(LIBSET)/ss.lib.list $(LIBSET)/macros.lib.list $(LIBSET)/lef.list $(LIBSET)/macros.lef.list \
   $(LIBSET)/dont_use.txt
