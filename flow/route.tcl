@@ -9,11 +9,12 @@ load_corner_stage 6_cts
 file mkdir $reports_dir
 
 # Layers
-# M1 carries the rails and the cells' pins and is left to pin access.
+# M1 carries the rails and the cells' pins and is left to pin access. Every
+# layer keeps three quarters of its tracks for the global route. Taking half
+# of M2 and a third of M3 instead left no less overflow on the full netlist,
+# and repair at global route then ended 47 ps short where this closed.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M2-M7 0.25
 
 # Global route
 global_route -congestion_report_file $reports_dir/7_congestion.rpt
