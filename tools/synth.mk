@@ -17,9 +17,10 @@ $(LIBSET)/ss.lib.list: scripts/libset.sh
 
 synth: $(SYNTH_NETLIST)
 
-# Stages and reports of an older run must not mix with the new ones
+# Stages of an older run must not mix with the new ones. The equivalence
+# folder stays, since a check may still be running on its own copies.
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) constraints/flow.sdc constraints/func.sdc $(LIBSET)/ss.lib.list
-	rm -rf $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(RTL_LIST) $(LIBSET) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
