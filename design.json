@@ -58,7 +58,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=review"
+      "+test=review",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=overlap",
+      "+test=narrow",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=errors",
+      "+test=latency",
+      "+test=workload",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",
