@@ -1,5 +1,9 @@
 # Slow and fast corners for the stages after placement
 
+# Hold is repaired this far past zero (ps). On the full netlist the fast
+# corner lost 4 ps of hold from the global routes to the extracted wires.
+set hold_margin 10
+
 proc read_corner_libraries {} {
   global libset_dir
   define_corners ss ff

@@ -127,7 +127,7 @@ read_constraints
 estimate_parasitics -placement
 puts "After the tree\n[corner_slacks]"
 
-repair_timing -setup -hold -setup_margin 0 -hold_margin 10
+repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
 check_placement
 

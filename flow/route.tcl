@@ -25,7 +25,7 @@ puts "At global route\n$before_repair"
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin 0 -hold_margin 10
+repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_repair.rpt
 check_placement
