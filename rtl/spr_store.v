@@ -35,7 +35,8 @@ module spr_store #(
   input  wire [255:0]      wbb_head_data,
   output wire [1:0]        wbb_leave,
 
-  // write-back buffer forwarding, one lookup per word read
+  // write-back buffer forwarding, one lookup per word read, data a cycle
+  // after the read edge
   output reg  [NP-1:0]     look_en,
   output reg  [MW*NP-1:0]  look_macro,
   output reg  [8*NP-1:0]   look_addr,
@@ -156,15 +157,10 @@ module spr_store #(
     end
   end
 
-  // RAM and RD: buffer matches held beside the read words
-  reg  [NP-1:0]     snap_hit;
-  reg  [128*NP-1:0] snap_data;
-
+  // RD: buffer matches beside the read words
   always @(posedge clk) begin
-    snap_hit <= look_hit;
-    snap_data <= look_data;
-    fwd_hit <= snap_hit;
-    fwd_data <= snap_data;
+    fwd_hit <= look_hit;
+    fwd_data <= look_data;
   end
 
 endmodule

@@ -4,7 +4,8 @@
 // read. Entries stay where they were written in a ring, and the two oldest are
 // offered to the store, which may take either. When only the second leaves,
 // the oldest moves into its place so that the live entries stay contiguous.
-// Each word read is served by the youngest entry for the same word.
+// Each word read is served by the youngest entry for the same word, found at
+// the read edge and read out of its entry in the cycle after.
 module spr_wbb #(
   parameter  PLANE = 0,
   parameter  LANES = 32,
@@ -33,11 +34,11 @@ module spr_wbb #(
   output wire [255:0]       head_data,
   input  wire [1:0]         leave,
 
-  // forwarding to the words read
+  // forwarding to the words read, matched at the read edge
   input  wire [NP-1:0]      look_en,
   input  wire [MW*NP-1:0]   look_macro,
   input  wire [8*NP-1:0]    look_addr,
-  output wire [NP-1:0]      look_hit,
+  output reg  [NP-1:0]      look_hit,
   output wire [128*NP-1:0]  look_data,
 
   output reg  [4:0]         wbb_count
@@ -194,13 +195,41 @@ module spr_wbb #(
     end
   end
 
+  // A picked entry keeps its data through the cycle after the read edge,
+  // because a slot freed at an edge is written at the next edge at the
+  // earliest. The move is the exception: it writes over the second entry as
+  // that entry leaves, so the leaving word is kept aside for that cycle.
+  reg          stepped;
+  wire         gone_gclk;
+  reg  [127:0] gone;
+
+  always @(posedge clk) begin
+    if (rst)
+      stepped <= 1'b0;
+    else
+      stepped <= step_over;
+  end
+
+  spr_clock_gate u_gone_gate (
+    .clk     (clk),
+    .en      (step_over),
+    .test_en (scan_en),
+    .gclk    (gone_gclk)
+  );
+
+  always @(posedge gone_gclk) begin
+    gone <= second_data;
+  end
+
   for (r = 0; r < NP; r = r + 1) begin : look
     wire [N-1:0]   match;
     wire [2*N-1:0] ranked;
     wire [2*N-1:0] above;
     wire [2*N-1:0] chosen;
+    reg  [N-1:0]   pick;
     reg  [127:0]   data;
 
+    // RAM: youngest match
     for (p = 0; p < N; p = p + 1) begin : compare
       assign match[p] = valid[p] && entry_macro[MW*p +: MW] == look_macro[MW*r +: MW] &&
                         entry_addr[8*p +: 8] == look_addr[8*r +: 8];
@@ -217,15 +246,30 @@ module spr_wbb #(
       assign chosen[p] = ranked[p] & ~above[p];
     end
 
+    always @(posedge clk) begin
+      pick <= chosen[N-1:0] | chosen[2*N-1:N];
+    end
+
+    always @(posedge clk) begin
+      if (rst)
+        look_hit[r] <= 1'b0;
+      else
+        look_hit[r] <= look_en[r] & |match;
+    end
+
+    // RD: data of the picked entry
+    wire moved = stepped & |(pick & head);
+
     always @* begin : read
       integer q;
 
       data = 128'd0;
       for (q = 0; q < N; q = q + 1)
-        data = data | {128{chosen[q] | chosen[N+q]}} & entry_data[128*q +: 128];
+        data = data | {128{pick[q]}} & entry_data[128*q +: 128];
+      if (moved)
+        data = gone;
     end
 
-    assign look_hit[r] = look_en[r] & |match;
     assign look_data[128*r +: 128] = data;
   end
 
