@@ -144,8 +144,8 @@ module spr_pipe #(
   );
 
   // Sample store and write-back buffer
-  wire [1:0]         wbb_head_valid;
-  wire [2*MW-1:0]    wbb_head_macro;
+  wire [NM-1:0]      wbb_oldest_at;
+  wire [NM-1:0]      wbb_second_at;
   wire [15:0]        wbb_head_addr;
   wire [255:0]       wbb_head_data;
   wire [1:0]         wbb_leave;
@@ -172,8 +172,8 @@ module spr_pipe #(
     .d_src_macro    (d_src_macro),
     .d_slot         (d_slot),
     .d_col          (d_col),
-    .wbb_head_valid (wbb_head_valid),
-    .wbb_head_macro (wbb_head_macro),
+    .wbb_oldest_at  (wbb_oldest_at),
+    .wbb_second_at  (wbb_second_at),
     .wbb_head_addr  (wbb_head_addr),
     .wbb_head_data  (wbb_head_data),
     .wbb_leave      (wbb_leave),
@@ -195,8 +195,8 @@ module spr_pipe #(
     .in_macro   (wb_macro),
     .in_addr    (wb_addr),
     .in_data    (wb_data),
-    .head_valid (wbb_head_valid),
-    .head_macro (wbb_head_macro),
+    .oldest_at  (wbb_oldest_at),
+    .second_at  (wbb_second_at),
     .head_addr  (wbb_head_addr),
     .head_data  (wbb_head_data),
     .leave      (wbb_leave),

@@ -28,9 +28,9 @@ module spr_store #(
   input  wire              d_slot,
   input  wire [2:0]        d_col,
 
-  // write-back buffer head
-  input  wire [1:0]        wbb_head_valid,
-  input  wire [2*MW-1:0]   wbb_head_macro,
+  // write-back buffer head, macros one-hot
+  input  wire [NM-1:0]     wbb_oldest_at,
+  input  wire [NM-1:0]     wbb_second_at,
   input  wire [15:0]       wbb_head_addr,
   input  wire [255:0]      wbb_head_data,
   output wire [1:0]        wbb_leave,
@@ -56,17 +56,13 @@ module spr_store #(
   wire [NM-1:0] take_oldest;
   wire [NM-1:0] take_second;
 
-  wire [MW-1:0] oldest_macro = wbb_head_macro[MW-1:0];
-  wire [MW-1:0] second_macro = wbb_head_macro[2*MW-1:MW];
-
   for (s = 0; s < 2; s = s + 1) begin : slot
     for (b = 0; b < NB; b = b + 1) begin : bank
-      localparam          M    = s * NB + b;
-      localparam [MW-1:0] SELF = M[MW-1:0];
+      localparam M = s * NB + b;
 
       // ADR: read first, else a buffered write for this macro
-      wire oldest_here = wbb_head_valid[0] && oldest_macro == SELF;
-      wire second_here = wbb_head_valid[1] && second_macro == SELF;
+      wire oldest_here = wbb_oldest_at[M];
+      wire second_here = wbb_second_at[M];
 
       assign take_oldest[M] = !d_rd_en[M] && oldest_here;
       assign take_second[M] = !d_rd_en[M] && second_here && !oldest_here;
@@ -81,7 +77,7 @@ module spr_store #(
           ce <= 1'b0;
           we <= 1'b0;
         end else begin
-          ce <= d_rd_en[M] | take_oldest[M] | take_second[M];
+          ce <= d_rd_en[M] | oldest_here | second_here;
           we <= !d_rd_en[M];
         end
       end
@@ -89,11 +85,11 @@ module spr_store #(
       always @(posedge clk) begin
         if (d_rd_en[M])
           addr <= d_rd_addr[8*M +: 8];
-        else if (take_oldest[M])
+        else if (oldest_here)
           addr <= wbb_head_addr[7:0];
         else
           addr <= wbb_head_addr[15:8];
-        wdata <= take_oldest[M] ? wbb_head_data[127:0] : wbb_head_data[255:128];
+        wdata <= oldest_here ? wbb_head_data[127:0] : wbb_head_data[255:128];
       end
 
       // RAM

@@ -4,6 +4,8 @@
 // read. Entries stay where they were written in a ring, and the two oldest are
 // offered to the store, which may take either. When only the second leaves,
 // the oldest moves into its place so that the live entries stay contiguous.
+// Copies of the two oldest entries sit in registers of their own, so that the
+// store picks its write data from flops rather than through the ring.
 // Each word read is served by the youngest entry for the same word, found at
 // the read edge and read out of its entry in the cycle after.
 module spr_wbb #(
@@ -15,6 +17,7 @@ module spr_wbb #(
   localparam MW    = PLANE ? 2 : 3,
   localparam NSW   = PLANE ? 2 : 3,
   localparam NP    = NSW + WPG,
+  localparam NM    = 1 << MW,
   localparam N     = PLANE ? 12 : 20
 ) (
   input  wire               clk,
@@ -27,9 +30,9 @@ module spr_wbb #(
   input  wire [8*WPG-1:0]   in_addr,
   input  wire [128*WPG-1:0] in_data,
 
-  // the two oldest entries, and which of them leave
-  output wire [1:0]         head_valid,
-  output wire [2*MW-1:0]    head_macro,
+  // the two oldest entries, their macros one-hot, and which of them leave
+  output reg  [NM-1:0]      oldest_at,
+  output reg  [NM-1:0]      second_at,
   output wire [15:0]        head_addr,
   output wire [255:0]       head_data,
   input  wire [1:0]         leave,
@@ -82,7 +85,9 @@ module spr_wbb #(
   wire [1:0] depart    = {1'b0, leave[0]} + {1'b0, leave[1]};
   wire       step_over = leave[1] & ~leave[0];
 
-  // Head outputs
+  // Head copies
+  localparam WW = MW + 8 + 128;
+
   reg  [MW-1:0] oldest_macro;
   reg  [7:0]    oldest_addr;
   reg  [127:0]  oldest_data;
@@ -90,27 +95,74 @@ module spr_wbb #(
   reg  [7:0]    second_addr;
   reg  [127:0]  second_data;
 
-  always @* begin : head_read
+  // Third and fourth oldest, read from the ring
+  // Their ring positions are registers of their own rather than turns of the
+  // head pointer, which would otherwise carry the load of three wide reads.
+  reg  [N-1:0]  head_third;
+  reg  [N-1:0]  head_fourth;
+  reg  [WW-1:0] third;
+  reg  [WW-1:0] fourth;
+
+  always @* begin : ring_read
     integer q;
 
-    oldest_macro = {MW{1'b0}};
-    oldest_addr = 8'd0;
-    oldest_data = 128'd0;
-    second_macro = {MW{1'b0}};
-    second_addr = 8'd0;
-    second_data = 128'd0;
+    third = {WW{1'b0}};
+    fourth = {WW{1'b0}};
     for (q = 0; q < N; q = q + 1) begin
-      oldest_macro = oldest_macro | {MW{head[q]}} & entry_macro[MW*q +: MW];
-      oldest_addr = oldest_addr | {8{head[q]}} & entry_addr[8*q +: 8];
-      oldest_data = oldest_data | {128{head[q]}} & entry_data[128*q +: 128];
-      second_macro = second_macro | {MW{head_next[q]}} & entry_macro[MW*q +: MW];
-      second_addr = second_addr | {8{head_next[q]}} & entry_addr[8*q +: 8];
-      second_data = second_data | {128{head_next[q]}} & entry_data[128*q +: 128];
+      third = third | {WW{head_third[q]}} & {entry_macro[MW*q +: MW], entry_addr[8*q +: 8], entry_data[128*q +: 128]};
+      fourth = fourth | {WW{head_fourth[q]}} & {entry_macro[MW*q +: MW], entry_addr[8*q +: 8], entry_data[128*q +: 128]};
     end
   end
 
-  assign head_valid = {wbb_count > 5'd1, wbb_count != 5'd0};
-  assign head_macro = {second_macro, oldest_macro};
+  // Buffered words in order, then the words arriving
+  wire [WW-1:0] oldest_word  = {oldest_macro, oldest_addr, oldest_data};
+  wire [WW-1:0] second_word  = {second_macro, second_addr, second_data};
+  wire [WW-1:0] arrive_first = {first_macro, first_addr, first_data};
+  wire [WW-1:0] arrive_last  = {in_macro[MW*WPG-1 -: MW], in_addr[8*WPG-1 -: 8], in_data[128*WPG-1 -: 128]};
+
+  wire [3:0] held;
+
+  assign held[0] = wbb_count != 5'd0;
+  assign held[1] = wbb_count > 5'd1;
+  assign held[2] = wbb_count > 5'd2;
+  assign held[3] = wbb_count > 5'd3;
+
+  wire [WW-1:0] order0 = held[0] ? oldest_word : arrive_first;
+  wire [WW-1:0] order1 = held[1] ? second_word : held[0] ? arrive_first : arrive_last;
+  wire [WW-1:0] order2 = held[2] ? third : held[1] ? arrive_first : arrive_last;
+  wire [WW-1:0] order3 = held[3] ? fourth : held[2] ? arrive_first : arrive_last;
+
+  // The oldest stays when only the second leaves
+  wire [WW-1:0] oldest_next = leave[0] ? (leave[1] ? order2 : order1) : order0;
+  wire [WW-1:0] second_next = leave[0] & leave[1] ? order3 : (leave[0] | leave[1]) ? order2 : order1;
+
+  // Entries after this edge, by departures
+  wire [5:0] total = {1'b0, wbb_count} + {4'd0, arrive};
+  wire [3:0] beyond;
+
+  assign beyond[0] = total != 6'd0;
+  assign beyond[1] = total > 6'd1;
+  assign beyond[2] = total > 6'd2;
+  assign beyond[3] = total > 6'd3;
+
+  wire oldest_kept = beyond[depart];
+  wire second_kept = beyond[depart + 2'd1];
+
+  always @(posedge clk) begin
+    {oldest_macro, oldest_addr, oldest_data} <= oldest_next;
+    {second_macro, second_addr, second_data} <= second_next;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      oldest_at <= {NM{1'b0}};
+      second_at <= {NM{1'b0}};
+    end else begin
+      oldest_at <= {{(NM-1){1'b0}}, oldest_kept} << oldest_next[WW-1 -: MW];
+      second_at <= {{(NM-1){1'b0}}, second_kept} << second_next[WW-1 -: MW];
+    end
+  end
+
   assign head_addr = {second_addr, oldest_addr};
   assign head_data = {second_data, oldest_data};
 
@@ -165,13 +217,27 @@ module spr_wbb #(
   always @(posedge clk) begin
     if (rst) begin
       head <= {{(N-1){1'b0}}, 1'b1};
+      head_third <= {{(N-3){1'b0}}, 3'b100};
+      head_fourth <= {{(N-4){1'b0}}, 4'b1000};
       tail <= {{(N-1){1'b0}}, 1'b1};
       wbb_count <= 5'd0;
     end else begin
       case (depart)
-        2'd1: head <= head_next;
-        2'd2: head <= {head_next[N-2:0], head_next[N-1]};
-        default: head <= head;
+        2'd1: begin
+          head <= head_next;
+          head_third <= {head_third[N-2:0], head_third[N-1]};
+          head_fourth <= {head_fourth[N-2:0], head_fourth[N-1]};
+        end
+        2'd2: begin
+          head <= {head_next[N-2:0], head_next[N-1]};
+          head_third <= {head_third[N-3:0], head_third[N-1:N-2]};
+          head_fourth <= {head_fourth[N-3:0], head_fourth[N-1:N-2]};
+        end
+        default: begin
+          head <= head;
+          head_third <= head_third;
+          head_fourth <= head_fourth;
+        end
       endcase
       case (arrive)
         2'd1: tail <= tail_next;
