@@ -3,7 +3,8 @@
 // The port registers are the head of the queue and nine more entries wait
 // behind them, one per credit. A push goes straight to the port registers when
 // they are free and nothing waits. The ready input only opens the port
-// registers and pops the queue, and every transfer returns one credit.
+// registers and pops the queue, and every transfer returns one credit. Every
+// next state is worked out for both values of ready, which then just selects.
 module spr_outq #(
   parameter  PLANE = 0,
   parameter  LANES = 32,
@@ -47,12 +48,11 @@ module spr_outq #(
   reg  [D-1:0] read_at;
   reg  [3:0]   fill;
 
-  wire         waiting = fill != 4'd0;
-  wire         open    = ~east_valid | east_ready;
-  wire         bypass  = open & ~waiting;
-  wire         store   = push & ~bypass;
-  wire         pop     = open & waiting;
+  wire         waiting   = fill != 4'd0;
+  wire         port_load = waiting | push;
 
+  // A push is written at the free entry even when it goes straight to the
+  // port, and then just not counted. This keeps ready off the entry gates.
   wire [W*D-1:0] entries;
 
   for (p = 0; p < D; p = p + 1) begin : entry
@@ -61,7 +61,7 @@ module spr_outq #(
 
     spr_clock_gate u_gate (
       .clk     (clk),
-      .en      (store & write_at[p]),
+      .en      (push & write_at[p]),
       .test_en (scan_en),
       .gclk    (gclk)
     );
@@ -83,17 +83,27 @@ module spr_outq #(
       oldest = oldest | {W{read_at[q]}} & entries[W*q +: W];
   end
 
+  // Queue state with the port opening, and with the port held by a low ready
+  wire         open_store = push & waiting;
+  wire [3:0]   open_fill  = fill + {3'd0, open_store} - {3'd0, waiting};
+  wire [D-1:0] write_turn = {write_at[D-2:0], write_at[D-1]};
+  wire [D-1:0] read_turn  = {read_at[D-2:0], read_at[D-1]};
+  wire [D-1:0] open_write = open_store ? write_turn : write_at;
+  wire [D-1:0] open_read  = waiting ? read_turn : read_at;
+
+  wire [3:0]   idle_fill  = east_valid ? fill + {3'd0, push} : open_fill;
+  wire [D-1:0] idle_write = east_valid ? (push ? write_turn : write_at) : open_write;
+  wire [D-1:0] idle_read  = east_valid ? read_at : open_read;
+
   always @(posedge clk) begin
     if (rst) begin
       write_at <= {{(D-1){1'b0}}, 1'b1};
       read_at <= {{(D-1){1'b0}}, 1'b1};
       fill <= 4'd0;
     end else begin
-      if (store)
-        write_at <= {write_at[D-2:0], write_at[D-1]};
-      if (pop)
-        read_at <= {read_at[D-2:0], read_at[D-1]};
-      fill <= fill + {3'd0, store} - {3'd0, pop};
+      write_at <= east_ready ? open_write : idle_write;
+      read_at <= east_ready ? open_read : idle_read;
+      fill <= east_ready ? open_fill : idle_fill;
     end
   end
 
@@ -103,7 +113,7 @@ module spr_outq #(
 
   spr_clock_gate u_port_gate (
     .clk     (clk),
-    .en      (open & (waiting | push)),
+    .en      (port_load & (east_ready | ~east_valid)),
     .test_en (scan_en),
     .gclk    (port_gclk)
   );
@@ -117,8 +127,8 @@ module spr_outq #(
   always @(posedge clk) begin
     if (rst_port | rst)
       east_valid <= 1'b0;
-    else if (open)
-      east_valid <= waiting | push;
+    else
+      east_valid <= east_ready ? port_load : east_valid | port_load;
   end
 
   always @(posedge clk) begin
