@@ -63,7 +63,7 @@ module spr_merge #(
 );
 
   localparam           KIND_HIST = 2'd1;
-  localparam           FW        = 23 + 2 * LW + 5 * WPG;
+  localparam           FW        = 16 + 2 * LW + 5 * WPG;
   localparam [AW-1:0]  HIST_BASE = HIST[AW-1:0];
 
   genvar j;
@@ -71,13 +71,15 @@ module spr_merge #(
   genvar k;
 
   // Descriptor delay to RD
-  wire [FW-1:0] iss_fields = {d_preread, d_kind, d_send, d_slot, d_row, d_col, d_first[LW-1:0],
-                              d_count[LW:0], d_wr, d_old_age, d_old_hold, d_hist_d};
+  wire [FW-1:0] iss_fields = {d_first[LW-1:0], d_preread, d_kind, d_send, d_slot, d_row, d_col,
+                              d_count[LW:0], d_wr, d_old_age, d_old_hold};
 
   reg  [2:0]    valid_q;
   reg  [FW-1:0] adr_fields;
   reg  [FW-1:0] ram_fields;
   reg  [FW-1:0] rd_fields;
+  reg  [6:0]    adr_hist_d;
+  reg  [6:0]    ram_hist_d;
 
   always @(posedge clk) begin
     if (rst)
@@ -90,6 +92,8 @@ module spr_merge #(
     adr_fields <= iss_fields;
     ram_fields <= adr_fields;
     rd_fields <= ram_fields;
+    adr_hist_d <= d_hist_d;
+    ram_hist_d <= adr_hist_d;
   end
 
   wire             rd_valid = valid_q[2];
@@ -104,10 +108,9 @@ module spr_merge #(
   wire [WPG-1:0]   rd_wr;
   wire [3*WPG-1:0] rd_old_age;
   wire [WPG-1:0]   rd_old_hold;
-  wire [6:0]       rd_hist_d;
 
-  assign {rd_preread, rd_kind, rd_send, rd_slot, rd_row, rd_col, rd_first,
-          rd_count, rd_wr, rd_old_age, rd_old_hold, rd_hist_d} = rd_fields;
+  assign {rd_first, rd_preread, rd_kind, rd_send, rd_slot, rd_row, rd_col,
+          rd_count, rd_wr, rd_old_age, rd_old_hold} = rd_fields;
 
   // Trailing age of element x of a history beat, d - (x mod d)
   function [AW-1:0] trail_age;
@@ -122,11 +125,14 @@ module spr_merge #(
     end
   endfunction
 
-  // RD: trailing ages placed at the first lane
+  // RAM: trailing ages placed at the first lane
+  // They take a whole cycle of their own and wait a cycle in rd_age, since the
+  // merge lanes that use them spread wide.
+  wire [LW-1:0]   ram_first = ram_fields[FW-1 -: LW];
   wire [AW*G-1:0] age_table;
 
   for (j = 0; j < G; j = j + 1) begin : age_lane
-    assign age_table[AW*j +: AW] = trail_age(rd_hist_d, j[LW-1:0]);
+    assign age_table[AW*j +: AW] = trail_age(ram_hist_d, j[LW-1:0]);
   end
 
   for (k = 0; k <= LW; k = k + 1) begin : age_rotate
@@ -138,8 +144,14 @@ module spr_merge #(
       localparam       S    = 1 << (k - 1);
       wire [AW*G-1:0]  last = age_rotate[k-1].level;
 
-      assign level = rd_first[k-1] ? {last[AW*(G-S)-1:0], last[AW*G-1:AW*(G-S)]} : last;
+      assign level = ram_first[k-1] ? {last[AW*(G-S)-1:0], last[AW*G-1:AW*(G-S)]} : last;
     end
+  end
+
+  reg  [AW*G-1:0] rd_age;
+
+  always @(posedge clk) begin
+    rd_age <= age_rotate[LW].level;
   end
 
   // RD: old words from the read path, or kept from the pre-read slot
@@ -193,7 +205,7 @@ module spr_merge #(
     al1_count <= rd_count;
     al1_wr <= rd_wr;
     al1_old_age <= rd_old_age;
-    al1_age <= age_rotate[LW].level;
+    al1_age <= rd_age;
   end
 
   // AL1: lane mask and lane controls
