@@ -831,6 +831,14 @@ module spr_tb;
     end else if (s_axi_aresetn && axi_episode && axi_a1 < 0) axi_a1 = aclk_count;
   end
 
+  // Requests are driven at the falling edge of clk inside the high half of
+  // s_axi_aclk, where no clock moves. A request driven at the s_axi_aclk edge
+  // itself could be seen at that edge by the monitor but not by the slave.
+  task automatic axi_drive_point();
+    @(posedge s_axi_aclk);
+    @(negedge clk);
+  endtask
+
   // Status: 0 answered, 1 no answer, 2 dropped by the AXI reset
   task automatic axi_wait(int count_before, bit write, int drops_before, output int status);
     for (int i = 0; i < 2000; i++) begin
@@ -858,7 +866,7 @@ module spr_tb;
   task automatic axi_write_status(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, output int status);
     int count_before = b_count;
     int drops = axi_drops;
-    @(posedge s_axi_aclk);
+    axi_drive_point();
     s_axi_awaddr <= address;
     s_axi_awvalid <= 1;
     s_axi_wdata <= data;
@@ -877,7 +885,7 @@ module spr_tb;
   task automatic axi_read_status(bit [11:0] address, output bit [31:0] data, output int status);
     int count_before = r_count;
     int drops = axi_drops;
-    @(posedge s_axi_aclk);
+    axi_drive_point();
     s_axi_araddr <= address;
     s_axi_arvalid <= 1;
     r_pending++;
@@ -1641,7 +1649,7 @@ module spr_tb;
     int r0 = r_count;
     int drops = axi_drops;
     int status;
-    @(posedge s_axi_aclk);
+    axi_drive_point();
     s_axi_awaddr <= address;
     s_axi_awvalid <= 1;
     s_axi_wdata <= data;
