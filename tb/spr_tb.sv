@@ -378,8 +378,12 @@ module spr_tb;
     int cus[$];
     partition(0, 0, 128, 128, smallest, largest, cus);
     foreach (cus[i]) begin
+      int longest_copy;
+      int longest_literal;
       cu(cus[i] & 255, (cus[i] >> 8) & 255, (cus[i] >> 16) & 255, (cus[i] >> 24) & 255);
-      random_strings(copy_pct, pick(4, 300), pick(1, 80));
+      longest_copy = pick(4, 300);
+      longest_literal = pick(1, 80);
+      random_strings(copy_pct, longest_copy, longest_literal);
     end
   endfunction
 
@@ -1559,7 +1563,9 @@ module spr_tb;
     end
     drain();
     for (int i = 0; i < 24; i++) begin
-      t = copy(pick(1, 7), -100, pick(0, 7) - (model.scan / 32));
+      int length = pick(1, 7);
+      int row = pick(0, 7);
+      t = copy(length, -100, row - (model.scan / 32));
       t.must_measure = 0;
       if (model.pixels_left() < 8) break;
     end
