@@ -10,6 +10,7 @@ module spr_align #(
   parameter  LANES = 32,
   localparam EW    = PLANE ? 16 : 8,
   localparam G     = PLANE ? LANES / 4 : LANES,
+  localparam WPG   = G * EW / 128,
   localparam NB    = PLANE ? 2 : 4,
   localparam MW    = PLANE ? 2 : 3,
   localparam NM    = 2 * NB,
@@ -40,9 +41,14 @@ module spr_align #(
 
   localparam KIND_LIT = 2'd2;
   localparam FW       = 1 + LW + NSW * (MW + 4) + OW;
+  localparam RW       = 1 + LW + OW;
+  localparam PICK     = 1 + NM + 3 * WPG;
+  localparam SLICES   = 4;
+  localparam SW       = 128 / SLICES;
 
   genvar u;
   genvar k;
+  genvar c;
 
   // Descriptor delay to RD
   wire [MW*NSW-1:0] iss_macro;
@@ -56,7 +62,6 @@ module spr_align #(
 
   reg  [FW-1:0]   adr_fields;
   reg  [FW-1:0]   ram_fields;
-  reg  [FW-1:0]   rd_fields;
   reg  [EW*G-1:0] adr_lit;
   reg  [EW*G-1:0] ram_lit;
   reg  [EW*G-1:0] rd_lit;
@@ -64,39 +69,85 @@ module spr_align #(
   always @(posedge clk) begin
     adr_fields <= iss_fields;
     ram_fields <= adr_fields;
-    rd_fields <= ram_fields;
     adr_lit <= d_lit;
     ram_lit <= adr_lit;
     rd_lit <= ram_lit;
   end
 
-  wire              rd_literal;
-  wire [LW-1:0]     rd_first;
-  wire [MW*NSW-1:0] rd_macro;
-  wire [3*NSW-1:0]  rd_age;
-  wire [NSW-1:0]    rd_which;
-  wire [OW-1:0]     rd_off;
+  wire              ram_literal;
+  wire [LW-1:0]     ram_first;
+  wire [MW*NSW-1:0] ram_macro;
+  wire [3*NSW-1:0]  ram_age;
+  wire [NSW-1:0]    ram_which;
+  wire [OW-1:0]     ram_off;
 
-  assign {rd_literal, rd_first, rd_macro, rd_age, rd_which, rd_off} = rd_fields;
+  assign {ram_literal, ram_first, ram_macro, ram_age, ram_which, ram_off} = ram_fields;
 
-  // RD: word order
+  // RAM: source of each word, one-hot
+  // Decoded a cycle ahead so that the read data only meets flat selects.
   // Age 3 to 5 takes the word from the merge line, whose entry 0 then holds
   // the slot issued three cycles before this one.
+  wire [PICK*NSW-1:0] ram_pick;
+
+  for (u = 0; u < NSW; u = u + 1) begin : decode
+    wire [2:0]    age   = ram_age[3*u +: 3];
+    wire [1:0]    entry = age[1:0] + 2'd1;
+    wire [MW-1:0] macro = ram_macro[MW*u +: MW];
+    wire          which = WPG == 2 ? ram_which[u] : 1'b0;
+
+    assign ram_pick[PICK*u] = age == 3'd0;
+
+    for (k = 0; k < NM; k = k + 1) begin : from_macro
+      assign ram_pick[PICK*u+1+k] = age == 3'd0 && macro == k;
+    end
+
+    for (k = 0; k < 3 * WPG; k = k + 1) begin : from_line
+      assign ram_pick[PICK*u+1+NM+k] = age != 3'd0 && entry == k / WPG && which == k % WPG;
+    end
+  end
+
+  reg  [RW-1:0] rd_fields;
+
+  always @(posedge clk) begin
+    rd_fields <= {ram_literal, ram_first, ram_off};
+  end
+
+  // One copy of the selects per slice of a word, since each would otherwise
+  // fan out to the whole width of its word
+  for (c = 0; c < SLICES; c = c + 1) begin : slice
+    reg  [PICK*NSW-1:0] rd_pick;
+
+    always @(posedge clk) begin
+      rd_pick <= ram_pick;
+    end
+  end
+
+  wire              rd_literal;
+  wire [LW-1:0]     rd_first;
+  wire [OW-1:0]     rd_off;
+
+  assign {rd_literal, rd_first, rd_off} = rd_fields;
+
+  // RD: word order
   wire [128*NSW-1:0] words;
 
   for (u = 0; u < NSW; u = u + 1) begin : order
-    wire [2:0]    age   = rd_age[3*u +: 3];
-    wire [1:0]    entry = age[1:0] + 2'd1;
-    wire [127:0]  read  = fwd_hit[u] ? fwd_data[128*u +: 128] : rd_data[128*rd_macro[MW*u +: MW] +: 128];
-    wire [127:0]  line;
+    for (c = 0; c < SLICES; c = c + 1) begin : part
+      wire [PICK-1:0] pick = slice[c].rd_pick[PICK*u +: PICK];
+      reg  [SW-1:0]   word;
 
-    if (G * EW > 128) begin : pair
-      assign line = line_data[EW*G*entry + 128*rd_which[u] +: 128];
-    end else begin : single
-      assign line = line_data[EW*G*entry +: 128];
+      always @* begin : gather
+        integer q;
+
+        word = {SW{1'b0}};
+        for (q = 0; q < NM; q = q + 1)
+          word = word | {SW{pick[1+q]}} & rd_data[128*q + SW*c +: SW];
+        for (q = 0; q < 3 * WPG; q = q + 1)
+          word = word | {SW{pick[1+NM+q]}} & line_data[128*q + SW*c +: SW];
+      end
+
+      assign words[128*u + SW*c +: SW] = pick[0] & fwd_hit[u] ? fwd_data[128*u + SW*c +: SW] : word;
     end
-
-    assign words[128*u +: 128] = age == 3'd0 ? read : line;
   end
 
   // RD: shift down by the source offset
