@@ -49,6 +49,20 @@ module spr_wbb #(
 
   genvar p;
   genvar r;
+  genvar c;
+
+  // One-hot pointer moved on by 0 to 2 entries
+  function [N-1:0] advance;
+    input [N-1:0] pointer;
+    input [1:0]   steps;
+    begin
+      case (steps)
+        2'd1: advance = {pointer[N-2:0], pointer[N-1]};
+        2'd2: advance = {pointer[N-3:0], pointer[N-1:N-2]};
+        default: advance = pointer;
+      endcase
+    end
+  endfunction
 
   // Ring pointers, one-hot
   reg  [N-1:0] head;
@@ -96,22 +110,52 @@ module spr_wbb #(
   reg  [127:0]  second_data;
 
   // Third and fourth oldest, read from the ring
-  // Their ring positions are registers of their own rather than turns of the
-  // head pointer, which would otherwise carry the load of three wide reads.
-  reg  [N-1:0]  head_third;
-  reg  [N-1:0]  head_fourth;
-  reg  [WW-1:0] third;
-  reg  [WW-1:0] fourth;
+  // Their ring positions are kept in registers of their own, one copy per
+  // slice of the word, rather than taken from the head pointer, so that no
+  // pointer flop drives a whole wide read.
+  localparam SLICES = 4;
+  localparam WS     = (WW + SLICES - 1) / SLICES;
 
-  always @* begin : ring_read
-    integer q;
+  wire [WW*N-1:0] entry_word;
+  wire [WW-1:0]   third;
+  wire [WW-1:0]   fourth;
 
-    third = {WW{1'b0}};
-    fourth = {WW{1'b0}};
-    for (q = 0; q < N; q = q + 1) begin
-      third = third | {WW{head_third[q]}} & {entry_macro[MW*q +: MW], entry_addr[8*q +: 8], entry_data[128*q +: 128]};
-      fourth = fourth | {WW{head_fourth[q]}} & {entry_macro[MW*q +: MW], entry_addr[8*q +: 8], entry_data[128*q +: 128]};
+  for (p = 0; p < N; p = p + 1) begin : word
+    assign entry_word[WW*p +: WW] = {entry_macro[MW*p +: MW], entry_addr[8*p +: 8], entry_data[128*p +: 128]};
+  end
+
+  for (c = 0; c < SLICES; c = c + 1) begin : slice
+    localparam LO = WS * c;
+    localparam HI = WS * (c + 1) < WW ? WS * (c + 1) : WW;
+
+    reg  [N-1:0]     third_at;
+    reg  [N-1:0]     fourth_at;
+    reg  [HI-LO-1:0] third_part;
+    reg  [HI-LO-1:0] fourth_part;
+
+    always @(posedge clk) begin
+      if (rst) begin
+        third_at <= {{(N-3){1'b0}}, 3'b100};
+        fourth_at <= {{(N-4){1'b0}}, 4'b1000};
+      end else begin
+        third_at <= advance(third_at, depart);
+        fourth_at <= advance(fourth_at, depart);
+      end
     end
+
+    always @* begin : ring_read
+      integer q;
+
+      third_part = {(HI-LO){1'b0}};
+      fourth_part = {(HI-LO){1'b0}};
+      for (q = 0; q < N; q = q + 1) begin
+        third_part = third_part | {(HI-LO){third_at[q]}} & entry_word[WW*q+LO +: HI-LO];
+        fourth_part = fourth_part | {(HI-LO){fourth_at[q]}} & entry_word[WW*q+LO +: HI-LO];
+      end
+    end
+
+    assign third[HI-1:LO] = third_part;
+    assign fourth[HI-1:LO] = fourth_part;
   end
 
   // Buffered words in order, then the words arriving
@@ -217,33 +261,11 @@ module spr_wbb #(
   always @(posedge clk) begin
     if (rst) begin
       head <= {{(N-1){1'b0}}, 1'b1};
-      head_third <= {{(N-3){1'b0}}, 3'b100};
-      head_fourth <= {{(N-4){1'b0}}, 4'b1000};
       tail <= {{(N-1){1'b0}}, 1'b1};
       wbb_count <= 5'd0;
     end else begin
-      case (depart)
-        2'd1: begin
-          head <= head_next;
-          head_third <= {head_third[N-2:0], head_third[N-1]};
-          head_fourth <= {head_fourth[N-2:0], head_fourth[N-1]};
-        end
-        2'd2: begin
-          head <= {head_next[N-2:0], head_next[N-1]};
-          head_third <= {head_third[N-3:0], head_third[N-1:N-2]};
-          head_fourth <= {head_fourth[N-3:0], head_fourth[N-1:N-2]};
-        end
-        default: begin
-          head <= head;
-          head_third <= head_third;
-          head_fourth <= head_fourth;
-        end
-      endcase
-      case (arrive)
-        2'd1: tail <= tail_next;
-        2'd2: tail <= {tail_next[N-2:0], tail_next[N-1]};
-        default: tail <= tail;
-      endcase
+      head <= advance(head, depart);
+      tail <= advance(tail, arrive);
       wbb_count <= wbb_count + {3'd0, arrive} - {3'd0, depart};
     end
   end
