@@ -287,7 +287,11 @@ module spr_merge #(
   end
 
   // Merge register, line entries and lagged history
+  // A second copy of the merge register feeds the east queue and the
+  // write-back buffer, which lie far off, so that the history loop does not
+  // carry their load.
   reg  [EW*G-1:0]    merged;
+  reg  [EW*G-1:0]    merged_out;
   reg  [EW*G-1:0]    line [1:5];
   reg  [EW*HIST-1:0] history;
 
@@ -325,6 +329,7 @@ module spr_merge #(
 
   always @(posedge clk) begin
     merged <= lanes_next;
+    merged_out <= lanes_next;
     line[1] <= merged;
     line[2] <= line[1];
     line[3] <= line[2];
@@ -413,7 +418,7 @@ module spr_merge #(
   assign line_data = {line[2], line[1], merged};
 
   assign out_push = mrg_push;
-  assign out_data = merged;
+  assign out_data = merged_out;
   assign out_mask = mrg_mask;
   assign out_row = mrg_row;
   assign out_col = mrg_col;
@@ -430,7 +435,7 @@ module spr_merge #(
     assign wb_valid[i] = mrg_wr[i];
     assign wb_macro[MW*i +: MW] = {mrg_slot, column[MW-2:0]};
     assign wb_addr[8*i +: 8] = {mrg_row[MW+3:0], column[2:MW-1]};
-    assign wb_data[128*i +: 128] = merged[128*i +: 128];
+    assign wb_data[128*i +: 128] = merged_out[128*i +: 128];
   end
 
 endmodule
