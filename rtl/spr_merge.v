@@ -79,7 +79,6 @@ module spr_merge #(
   reg  [FW-1:0] ram_fields;
   reg  [FW-1:0] rd_fields;
   reg  [6:0]    adr_hist_d;
-  reg  [6:0]    ram_hist_d;
 
   always @(posedge clk) begin
     if (rst)
@@ -93,7 +92,6 @@ module spr_merge #(
     ram_fields <= adr_fields;
     rd_fields <= ram_fields;
     adr_hist_d <= d_hist_d;
-    ram_hist_d <= adr_hist_d;
   end
 
   wire             rd_valid = valid_q[2];
@@ -125,21 +123,27 @@ module spr_merge #(
     end
   endfunction
 
-  // RAM: trailing ages placed at the first lane
-  // They take a whole cycle of their own and wait a cycle in rd_age, since the
-  // merge lanes that use them spread wide.
-  wire [LW-1:0]   ram_first = ram_fields[FW-1 -: LW];
+  // ADR: trailing ages, RAM: placed at the first lane
+  // The table and its turn take a cycle each ahead of RD, and the result
+  // waits a cycle in rd_age, since the merge lanes that use it spread wide.
   wire [AW*G-1:0] age_table;
+  reg  [AW*G-1:0] ram_age_table;
 
   for (j = 0; j < G; j = j + 1) begin : age_lane
-    assign age_table[AW*j +: AW] = trail_age(ram_hist_d, j[LW-1:0]);
+    assign age_table[AW*j +: AW] = trail_age(adr_hist_d, j[LW-1:0]);
   end
+
+  always @(posedge clk) begin
+    ram_age_table <= age_table;
+  end
+
+  wire [LW-1:0] ram_first = ram_fields[FW-1 -: LW];
 
   for (k = 0; k <= LW; k = k + 1) begin : age_rotate
     wire [AW*G-1:0] level;
 
     if (k == 0) begin : first
-      assign level = age_table;
+      assign level = ram_age_table;
     end else begin : next
       localparam       S    = 1 << (k - 1);
       wire [AW*G-1:0]  last = age_rotate[k-1].level;
