@@ -6,3 +6,9 @@ source [file join [file dirname [info script]] func.sdc]
 # functional mode cuts, are timed at the core clock and get hold repair.
 # Sign-off times both modes from their own files.
 unset_case_analysis [get_ports scan_en]
+
+# The functional file gives scan_en half a core period of input delay, but it
+# only ever changes in shift mode at 10 ns. Here it keeps the core clock with
+# no input delay, which is still stricter than the 7 ns that shift mode allows
+# and stops repair from spending buffers on a path that never runs at speed.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
