@@ -1,7 +1,7 @@
 # Slow and fast corners for the stages after placement
 
 # Hold is repaired this far past zero (ps). On the full netlist the fast
-# corner lost 4 ps of hold from the global routes to the extracted wires.
+# corner lost 4 to 9 ps of hold from the global routes to the extracted wires.
 set hold_margin 10
 
 proc read_corner_libraries {} {
