@@ -9,7 +9,6 @@ module spr_issue #(
   parameter  PLANE = 0,
   parameter  LANES = 32,
   localparam EW = (PLANE == 0) ? 8 : 16,
-  localparam E = (PLANE == 0) ? 16 : 8,
   localparam G = (PLANE == 0) ? LANES : LANES / 4,
   localparam LOG2G = (PLANE == 0) ? 5 : 3,
   localparam LOG2E = (PLANE == 0) ? 4 : 3,
@@ -26,7 +25,7 @@ module spr_issue #(
   localparam LOG2BLK = (PLANE == 0) ? 2 : 1,
   localparam CB = LOG2G + 1,
   localparam HB = LOG2G + 2,
-  localparam RB = 11 + 2 * ROWB + COLB + LOG2G + CB + HB + LOG2E + 4 * NSW + WPG * NSW + 35
+  localparam RB = 55 + 2 * ROWB + COLB + 2 * LOG2G + HB + LOG2E + 4 * NSW
 ) (
   input  wire              clk,
   input  wire              rst,
@@ -91,14 +90,15 @@ module spr_issue #(
   wire [ROWB-1:0]      row;
   wire [COLB-1:0]      col;
   wire [LOG2G-1:0]     first;
-  wire [CB-1:0]        count;
+  wire [LOG2G-1:0]     last;
   wire [HB-1:0]        distance;
   wire [LOG2E-1:0]     src_off;
+  wire [3:0]           first_word;
   wire [ROWB-1:0]      src_row;
   wire [NSW-1:0]       src_slot;
   wire [3*NSW-1:0]     src_w;
-  wire [WPG*NSW-1:0]   cand;
-  wire [9:0]           sx;
+  wire [9:0]           sx_last;
+  wire [4:0]           block_first;
   wire                 src_bad;
   wire                 in_cu;
   wire                 unready_cu;
@@ -110,9 +110,9 @@ module spr_issue #(
   wire [2:0]           mark_log2w;
   wire [2:0]           mark_log2h;
 
-  assign {none, kind, lit, lit_end, slot, row, col, first, count,
-          distance, src_off, src_row, src_slot, src_w, cand,
-          sx, src_bad, in_cu, unready_cu, map_row,
+  assign {none, kind, lit, lit_end, slot, row, col, first, last,
+          distance, src_off, first_word, src_row, src_slot, src_w,
+          sx_last, block_first, src_bad, in_cu, unready_cu, map_row,
           mark_ctu, mark_cu, mark_x, mark_y, mark_log2w, mark_log2h} = beat;
 
   wire work = beat_valid & ~none;
@@ -120,19 +120,22 @@ module spr_issue #(
   wire store = kind == 2'd0;
 
   // destination words and the ones that keep old elements
-  wire [CB-1:0]  last_lane = {1'b0, first} + count;
+  wire [CB-1:0]  count = {1'b0, last} - {1'b0, first} + 1'b1;
   wire [WPG-1:0] touched;
   wire [WPG-1:0] covered;
+  wire           first_start = first[LOG2E-1:0] == 0;
+  wire           last_end = &last[LOG2E-1:0];
 
   genvar i;
+
   generate
-    for (i = 0; i < WPG; i = i + 1) begin : dest_word
-      localparam integer LOW_LANE = i * E;
-      localparam integer HIGH_LANE = (i + 1) * E;
-      localparam [CB-1:0] LOW = LOW_LANE[CB-1:0];
-      localparam [CB-1:0] HIGH = HIGH_LANE[CB-1:0];
-      assign touched[i] = ({1'b0, first} < HIGH) & (last_lane > LOW);
-      assign covered[i] = ({1'b0, first} <= LOW) & (last_lane >= HIGH);
+    if (WPG == 2) begin : pair_words
+      assign touched = {last[LOG2E], ~first[LOG2E]};
+      assign covered[0] = ~first[LOG2E] & first_start & (last[LOG2E] | last_end);
+      assign covered[1] = last[LOG2E] & last_end & (~first[LOG2E] | first_start);
+    end else begin : single_word
+      assign touched = 1'b1;
+      assign covered = first_start & last_end;
     end
   endgenerate
 
@@ -140,14 +143,19 @@ module spr_issue #(
   wire [WPG-1:0] old_need = word_wr & ~covered;
 
   // source words that the beat reaches
-  wire [6:0]     src_last = {{(7-LOG2E){1'b0}}, src_off} + {{(7-CB){1'b0}}, count};
+  wire [3:0]     last_word = {~sx_last[LOG2E+3], sx_last[LOG2E+2:LOG2E]};
+  wire [3:0]     src_span = last_word - first_word;
   wire [NSW-1:0] src_need;
 
   genvar u;
   generate
     for (u = 0; u < NSW; u = u + 1) begin : need_word
-      localparam [6:0] START = u * E;
-      assign src_need[u] = store & (src_last > START);
+      localparam [3:0] STEP = u;
+      if (u == 0) begin : head
+        assign src_need[u] = store;
+      end else begin : tail
+        assign src_need[u] = store & (src_span >= STEP);
+      end
     end
   endgenerate
 
@@ -206,6 +214,27 @@ module spr_issue #(
       assign old_read[i] = old_need[i] & (hit[5:0] == 6'd0);
       assign old_pre[i] = old_need[i] & (hit[4:0] == 5'd0);
       assign old_age[3*i +: 3] = ~old_need[i] ? 3'd0 : hit[0] ? 3'd1 : hit[1] ? 3'd2 : hit[2] ? 3'd3 : hit[3] ? 3'd4 : hit[4] ? 3'd5 : hit[5] ? 3'd6 : 3'd0;
+    end
+  endgenerate
+
+  // old and source words on one macro at different addresses
+  wire [WPG*NSW-1:0] cand;
+
+  generate
+    for (u = 0; u < NSW; u = u + 1) begin : pair_source
+      wire [2:0] w = src_w[3*u +: 3];
+      for (i = 0; i < WPG; i = i + 1) begin : pair_old
+        wire [2:0] dest_w;
+        if (WPG == 2) begin : pair
+          localparam [0:0] HALF = i;
+          assign dest_w = {col, HALF};
+        end else begin : single
+          assign dest_w = col;
+        end
+        wire same_macro = (src_slot[u] == slot) & (w[LOG2NB-1:0] == dest_w[LOG2NB-1:0]);
+        wire same_address = (src_row == row) & (w[2:LOG2NB] == dest_w[2:LOG2NB]);
+        assign cand[NSW*i+u] = same_macro & ~same_address;
+      end
     end
   endgenerate
 
@@ -318,12 +347,10 @@ module spr_issue #(
   wire [31:0] map_now = mark_ctu ? 32'd0 : (map[map_row] | ((mark_cu & mark_rows[map_row]) ? mark_cols : 32'd0));
 
   // source checks of copy beats
-  wire [9:0]  sx_end = sx + {{(10-CB){1'b0}}, count} - 10'd1;
-  wire        past_right = ~sx_end[9] & (sx_end[8:0] >= CTUW);
+  wire        past_right = ~sx_last[9] & (sx_last[8:0] >= CTUW);
   wire        range_error = src_bad | past_right;
-  wire        check_map = ~in_cu & ~range_error & ~sx_end[9];
-  wire [4:0]  block_first = sx[9] ? 5'd0 : sx[LOG2BLK+4:LOG2BLK];
-  wire [4:0]  block_last = sx_end[LOG2BLK+4:LOG2BLK];
+  wire        check_map = ~in_cu & ~range_error & ~sx_last[9];
+  wire [4:0]  block_last = sx_last[LOG2BLK+4:LOG2BLK];
   wire [31:0] from_first = 32'hffffffff << block_first;
   wire [31:0] to_last = 32'hffffffff >> (5'd31 - block_last);
   wire [31:0] span = from_first & to_last;
