@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that decided something. Slack in ps at the slow corner
+(setup) and the fast corner (hold), on ideal clocks at placement and on the
+layout tool's extraction after routing. Area is the design area with
+utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist (cells)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - place-1
+     - 128,279
+     - placement
+     - -88.2
+     - -10,309
+     -
+     -
+     -
+     - 68%
+     - ``place_full_size.rst``
+   * - place-2
+     - 121,990
+     - placement
+     - -69.2
+     - -5,905
+     -
+     -
+     -
+     - 40,019 um2, 69%
+     - ``place_full_size.rst``
+   * - route-A
+     - 121,990
+     - routed, GDS
+     - +6.6
+     - 0
+     - +6.4
+     - none
+     - 0 router, 278 M6.W.2
+     -
+     - ``route_full_size.rst``
+   * - route-B
+     - 121,990
+     - routed, GDS
+     - +36.3
+     - 0
+     - +1.2
+     - none
+     - 0 router
+     - 40,815 um2, 70%
+     - ``route_full_size.rst``
