@@ -217,6 +217,26 @@ module spr_issue #(
     end
   endgenerate
 
+  // banks, rotated by row
+  wire [LOG2NB*NSW-1:0] src_bank;
+  wire [3*WPG-1:0]      dest_w;
+  wire [LOG2NB*WPG-1:0] dest_bank;
+
+  generate
+    for (u = 0; u < NSW; u = u + 1) begin : source_bank
+      assign src_bank[LOG2NB*u +: LOG2NB] = src_w[3*u +: LOG2NB] + src_row[LOG2NB-1:0];
+    end
+    for (i = 0; i < WPG; i = i + 1) begin : dest_bank_word
+      if (WPG == 2) begin : pair
+        localparam [0:0] HALF = i;
+        assign dest_w[3*i +: 3] = {col, HALF};
+      end else begin : single
+        assign dest_w[3*i +: 3] = col;
+      end
+      assign dest_bank[LOG2NB*i +: LOG2NB] = dest_w[3*i +: LOG2NB] + row[LOG2NB-1:0];
+    end
+  endgenerate
+
   // old and source words on one macro at different addresses
   wire [WPG*NSW-1:0] cand;
 
@@ -224,15 +244,9 @@ module spr_issue #(
     for (u = 0; u < NSW; u = u + 1) begin : pair_source
       wire [2:0] w = src_w[3*u +: 3];
       for (i = 0; i < WPG; i = i + 1) begin : pair_old
-        wire [2:0] dest_w;
-        if (WPG == 2) begin : pair
-          localparam [0:0] HALF = i;
-          assign dest_w = {col, HALF};
-        end else begin : single
-          assign dest_w = col;
-        end
-        wire same_macro = (src_slot[u] == slot) & (w[LOG2NB-1:0] == dest_w[LOG2NB-1:0]);
-        wire same_address = (src_row == row) & (w[2:LOG2NB] == dest_w[2:LOG2NB]);
+        wire [2:0] old_w = dest_w[3*i +: 3];
+        wire same_macro = (src_slot[u] == slot) & (src_bank[LOG2NB*u +: LOG2NB] == dest_bank[LOG2NB*i +: LOG2NB]);
+        wire same_address = (src_row == row) & (w[2:LOG2NB] == old_w[2:LOG2NB]);
         assign cand[NSW*i+u] = same_macro & ~same_address;
       end
     end
@@ -288,18 +302,12 @@ module spr_issue #(
       wire [8*WPG-1:0] old_address;
       for (u = 0; u < NSW; u = u + 1) begin : source
         wire [2:0] w = src_w[3*u +: 3];
-        assign src_on[u] = src_request[u] & ({src_slot[u], w[LOG2NB-1:0]} == INDEX);
+        assign src_on[u] = src_request[u] & ({src_slot[u], src_bank[LOG2NB*u +: LOG2NB]} == INDEX);
         assign src_address[8*u +: 8] = {8{src_on[u]}} & {src_row, w[2:LOG2NB]};
       end
       for (i = 0; i < WPG; i = i + 1) begin : old
-        wire [2:0] w;
-        if (WPG == 2) begin : pair
-          localparam [0:0] HALF = i;
-          assign w = {col, HALF};
-        end else begin : single
-          assign w = col;
-        end
-        assign old_on[i] = old_request[i] & ({slot, w[LOG2NB-1:0]} == INDEX);
+        wire [2:0] w = dest_w[3*i +: 3];
+        assign old_on[i] = old_request[i] & ({slot, dest_bank[LOG2NB*i +: LOG2NB]} == INDEX);
         assign old_address[8*i +: 8] = {8{old_on[i]}} & {row, w[2:LOG2NB]};
       end
 
@@ -394,7 +402,7 @@ module spr_issue #(
   generate
     for (u = 0; u < NSW; u = u + 1) begin : source_out
       always @(posedge clk) begin
-        d_src_macro[3*u +: 3] <= {{(3-MB){1'b0}}, src_slot[u], src_w[3*u +: LOG2NB]};
+        d_src_macro[3*u +: 3] <= {{(3-MB){1'b0}}, src_slot[u], src_bank[LOG2NB*u +: LOG2NB]};
         d_src_age[3*u +: 3] <= src_age[3*u +: 3];
         d_src_which[u] <= (WPG == 2) & src_w[3*u];
       end

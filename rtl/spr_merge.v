@@ -166,9 +166,9 @@ module spr_merge #(
     wire [MW-1:0] macro = {rd_slot, bank};
 
     if (WPG == 2) begin : pair
-      assign bank = {rd_col[0], i == 1};
+      assign bank = {rd_col[0], i == 1} + rd_row[MW-2:0];
     end else begin : single
-      assign bank = rd_col[MW-2:0];
+      assign bank = rd_col[MW-2:0] + rd_row[MW-2:0];
     end
 
     always @(posedge clk) begin
@@ -428,16 +428,26 @@ module spr_merge #(
   assign out_col = mrg_col;
 
   for (i = 0; i < WPG; i = i + 1) begin : write_back
-    wire [2:0] column;
+    wire [2:0]    column;
+    wire [MW-2:0] next_bank;
+    reg  [MW-2:0] bank;
 
     if (WPG == 2) begin : pair
       assign column = {mrg_col[1:0], i == 1};
+      assign next_bank = {al2_col[0], i == 1} + al2_row[MW-2:0];
     end else begin : single
       assign column = mrg_col;
+      assign next_bank = al2_col[MW-2:0] + al2_row[MW-2:0];
+    end
+
+    // The bank is formed from the AL2 fields and registered beside mrg_row,
+    // which keeps the row adder off the buffer's ordering path.
+    always @(posedge clk) begin
+      bank <= next_bank;
     end
 
     assign wb_valid[i] = mrg_wr[i];
-    assign wb_macro[MW*i +: MW] = {mrg_slot, column[MW-2:0]};
+    assign wb_macro[MW*i +: MW] = {mrg_slot, bank};
     assign wb_addr[8*i +: 8] = {mrg_row[MW+3:0], column[2:MW-1]};
     assign wb_data[128*i +: 128] = merged_out[128*i +: 128];
   end

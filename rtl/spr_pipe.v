@@ -171,6 +171,7 @@ module spr_pipe #(
     .d_rd_addr      (d_rd_addr),
     .d_src_macro    (d_src_macro),
     .d_slot         (d_slot),
+    .d_row          (d_row),
     .d_col          (d_col),
     .wbb_oldest_at  (wbb_oldest_at),
     .wbb_second_at  (wbb_second_at),

@@ -26,6 +26,7 @@ module spr_store #(
   input  wire [8*NM-1:0]   d_rd_addr,
   input  wire [3*NSW-1:0]  d_src_macro,
   input  wire              d_slot,
+  input  wire [6:0]        d_row,
   input  wire [2:0]        d_col,
 
   // write-back buffer head, macros one-hot
@@ -129,9 +130,9 @@ module spr_store #(
     wire [MW-2:0] bank;
 
     if (WPG == 2) begin : pair
-      assign bank = {d_col[0], p == 1};
+      assign bank = {d_col[0], p == 1} + d_row[MW-2:0];
     end else begin : single
-      assign bank = d_col[MW-2:0];
+      assign bank = d_col[MW-2:0] + d_row[MW-2:0];
     end
 
     assign word_macro[MW*(NSW+p) +: MW] = {d_slot, bank};

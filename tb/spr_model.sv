@@ -61,7 +61,9 @@ package spr_model_pkg;
   endfunction
 
   function automatic int key_macro(int key, int plane);
-    return ((key >> 12) * banks(plane)) + ((key & 7) % banks(plane));
+    int row = (key >> 3) & 511;
+    int column = key & 7;
+    return ((key >> 12) * banks(plane)) + ((column + row) % banks(plane));
   endfunction
 
   function automatic int key_address(int key, int plane);
