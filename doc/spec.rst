@@ -114,12 +114,14 @@ elements, with these constants.
      - 10
 
 The store word is 128 bits in both planes. A CTU row is eight words. Word
-column ``w`` of row ``y`` sits in bank ``w mod NB`` at address
+column ``w`` of row ``y`` sits in bank ``(w + y) mod NB`` at address
 ``y * 8 / NB + w div NB``. Element ``j`` of a word lies in bits
-``EW*j + EW-1 : EW*j``. Three consecutive word columns always fall in
-different banks, and so do two in chroma. A source row that runs from the left
-CTU into the current one is read as word columns 0 to 15 of a virtual double
-row, columns 0 to 7 in the left slot.
+``EW*j + EW-1 : EW*j``. Three consecutive word columns of a row fall in
+different banks, and so do two in chroma. Rotating the bank by row puts the
+consecutive rows of a CU narrower than a word in different banks, so its
+old-word reads leave the banks of its earlier rows free for write-back. A
+source row that runs from the left CTU into the current one is read as word
+columns 0 to 15 of a virtual double row, columns 0 to 7 in the left slot.
 
 ``LANES`` is the top-level parameter. At 16 lanes the chroma pipe has 4 lanes,
 and the ports keep their widths.
