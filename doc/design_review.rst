@@ -107,8 +107,10 @@ the implementation run that covers it.
        and the last strings leave after 17 cycles.
      - high
      - Reads always take the macro first, and write-back waits in the
-       write-back buffer. Only backpressure and overlap stalls are exempt
-       from the latency bound.
+       write-back buffer. The store bank rotates with the row, so the rows of
+       a narrow CU fall in different banks and their old-word reads leave the
+       bank of the previous rows free for write-back. Only backpressure and
+       overlap stalls are exempt from the latency bound.
      - ``latency``: each string of the burst checked against 14 cycles
    * - (-24, 0) in a 64-wide CU moves 24 + 8 pixels in two beats, 16 pixels
        per cycle, below the 24 required.
