@@ -311,6 +311,97 @@ Each pipe holds one credit per output queue entry and spends one per beat
 that sends a transfer. A credit comes back when a transfer leaves the east
 port.
 
+Size
+----
+
+The first synthesis of the whole design at ``LANES = 32`` gave 128,279 cells
+with 26,725 flops, against the estimate of about 80,000 placed instances. The
+current netlist has 121,990 cells (``make synth``, slow-corner RVT and LVT
+libraries), split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - Luma pipe (``u_luma``)
+     - 80,908
+     - 16,290
+   * - of which merge, history and merge-output line
+     - 30,820
+     - 3,366
+   * - of which store, snapshot and read registers
+     - 17,971
+     - 3,462
+   * - Chroma pipe (``u_chroma``)
+     - 35,491
+     - 9,297
+   * - Vector unit
+     - 2,603
+     - 1,108
+   * - Intake, registers, AXI slave, reset, top
+     - 2,988
+     - 661
+   * - Total
+     - 121,990
+     - 27,356
+
+The design is off the estimate at 32 lanes, and it is neither padded nor cut.
+Most of the excess is the price of a pipe that never stalls after issue: each
+pipe keeps the last six merged groups for forwarding, a write-back buffer of
+20 (luma) and 12 (chroma) words with a look-up for every word read, ten output
+queue entries and a 96:1 history select for every lane. ``LANES`` stays at
+32, because 16 lanes halve the left-CTU rate below the 32 pixels per cycle
+that the block must reach, and because at 16 lanes a chroma beat would be half
+a store word, which the pipes do not support. The size also sits above the
+110,000 cells that one sign-off level is known to fit on the build machine, so
+a whole sign-off run may need fewer parallel jobs.
+
+Floorplan
+---------
+
+The core is sized from the synthesized area so that standard cells and macros
+fill 62% of it at the floorplan. With 18,500 um2 of cells and 17,600 um2 of
+macros this gives a core of 341.5 x 170.6 um (2.0:1), in a die of
+345.8 x 175.0 um.
+
+The twelve store macros (16.72 x 84 um) stand in one band along the south
+edge. Bank ``k`` of slot A (mirrored, pins east) faces bank ``k`` of slot B
+(pins west) across a 10 um channel, which holds their input and read-data
+registers. The pairs run west to east as C0, C1, Y0, Y1, Y2, Y3, so luma lies
+nearest the east edge, and the band ends about 80 um short of it. The rows east
+of the band and the strip north of it hold the pipes in flow order, with the
+output queues at the east edge. The three regfiles stand in the north-west
+corner, pins east, beside the west pins.
+
+Commands and literals enter on the west edge and the luma and chroma groups
+leave on the east edge, both on M4 and M6. The AXI4-Lite port, clock, reset
+and scan pins are on the north edge on M5 and M7, and the south edge has no
+pins. Signals route on M2 to M7 and the supply mesh is on M8 and M9, with
+followpin rails and M5 straps that reach the macros' M4 supply pins.
+
+Clock trees
+-----------
+
+Each clock has its own buffer tree of LVT buffers, with clock wires estimated
+on M5 and leaves of at most 32 sinks. The macros' clock pins are taken off
+before the tree is built and each is then driven by its own buffer beside the
+nearest register leaf, so that the macros are balanced with the registers.
+The plan's targets are 300 ps of insertion and 40 ps of skew at the slow
+corner.
+
+Timing budget
+-------------
+
+At the slow corner a core stage has 952 ps less 30 ps of setup uncertainty,
+the register's setup and clock-to-output time and 5% of derating on cells and
+wires, which leaves about 800 ps of logic and wire. The macros have only a
+typical timing view and carry a 10% derate, so every figure that rests on them
+is an estimate. A port register at the west or east edge has 952 - 430 - 30 =
+492 ps for its input path and 952 - 380 - 30 = 542 ps for its output path,
+less the clock's insertion, so every port has a register straight behind it.
+
 Clocks and resets
 -----------------
 
