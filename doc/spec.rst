@@ -399,8 +399,10 @@ the register's setup and clock-to-output time and 5% of derating on cells and
 wires, which leaves about 800 ps of logic and wire. The macros have only a
 typical timing view and carry a 10% derate, so every figure that rests on them
 is an estimate. A port register at the west or east edge has 952 - 430 - 30 =
-492 ps for its input path and 952 - 380 - 30 = 542 ps for its output path,
-less the clock's insertion, so every port has a register straight behind it.
+492 ps for its input path and 952 - 380 - 30 = 542 ps for its output path.
+The budgets count from the mean clock arrival at the registers, so the tree's
+insertion does not eat into them, but the port's buffer and the wire to the
+register do, and every port has a register straight behind it.
 
 Clocks and resets
 -----------------
