@@ -43,8 +43,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Module boundaries stay visible in the flat netlist's names, for the count by
-# module, while logic is still optimised across them.
+# module, while logic is still optimised across them. They are joined by a
+# slash, as in the synthesis stages, so that eqcheck finds each register of the
+# stages in the netlist under the same name.
 set_keep_hierarchy -all -across
+set_flatten_separator /
 
 # Constraints
 read_sdc -read_dir /opt/signoff [file join $root constraints/flow.sdc]
@@ -75,9 +78,9 @@ set cells [dict create]
 set flops [dict create]
 foreach {line cell name} [regexp -all -inline -line {^\s+(\w+)\s+\\?(\S+)\s*\($} $text] {
   if {$cell in {module input output wire}} continue
-  set parts [lrange [split $name .] 0 end-1]
+  set parts [lrange [split $name /] 0 end-1]
   set modules [expr {[llength $parts] ? [lindex $parts 0] : "(top)"}]
-  if {[string match u_* [lindex $parts 1]]} { lappend modules [join [lrange $parts 0 1] .] }
+  if {[string match u_* [lindex $parts 1]]} { lappend modules [join [lrange $parts 0 1] /] }
   foreach module $modules {
     dict incr cells $module
     dict incr flops $module [string match DFF* $cell]
@@ -88,9 +91,9 @@ puts $handle [format "%-32s %8s %8s" instance cells flops]
 set total 0
 set total_flops 0
 foreach module [lsort [dict keys $cells]] {
-  set label [expr {[string match *.* $module] ? "  $module" : $module}]
+  set label [expr {[string match */* $module] ? "  $module" : $module}]
   puts $handle [format "%-32s %8d %8d" $label [dict get $cells $module] [dict get $flops $module]]
-  if {![string match *.* $module]} {
+  if {![string match */* $module]} {
     incr total [dict get $cells $module]
     incr total_flops [dict get $flops $module]
   }
