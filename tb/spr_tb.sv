@@ -1423,6 +1423,18 @@ module spr_tb;
     check_errors("bad CU headers");
     clear_errors();
 
+    // headers misaligned in one axis only, each checked on its own
+    void'(emit(cu_word(4, 0, 8, 4)));
+    void'(literals(0));
+    drain();
+    check_errors("CU header misaligned in x");
+    clear_errors();
+    void'(emit(cu_word(0, 4, 4, 8)));
+    void'(literals(0));
+    drain();
+    check_errors("CU header misaligned in y");
+    clear_errors();
+
     // bad predictor index on an empty list, then on a full one
     cu(0, 0, 16, 16);
     void'(emit(string_word(5, 3, 0, 0, 0, 0)));
@@ -1454,6 +1466,19 @@ module spr_tb;
     check_errors("copy past its CU");
     clear_errors();
 
+    // Strings past their CU whose chroma literals run below chroma row 63 of the CU's raster.
+    // The first ends its chroma copy in its first beat, the second after two. The literal
+    // CUs behind them show whether all their chroma words were consumed.
+    cu(96, 32, 8, 8);
+    void'(emit(string_word(2, 1100, 1, 0, -128, 0)));
+    cu(104, 32, 8, 8);
+    void'(emit(string_word(32, 1100, 1, 0, -128, 0)));
+    literal_cu(96, 40, 8, 8, 24);
+    literal_cu(104, 40, 8, 8, 24);
+    drain();
+    check_errors("strings past their CU into chroma row 64");
+    clear_errors();
+
     // sources outside both CTUs
     cu(48, 0, 16, 16);
     void'(copy(16, 0, -1));
@@ -1482,6 +1507,15 @@ module spr_tb;
     random_strings(0, 1, 16);
     drain();
     check_errors("sources not rebuilt");
+    clear_errors();
+
+    // the rows just below a finished 4-high CU are not rebuilt
+    literal_cu(96, 16, 16, 4, 16);
+    cu(112, 16, 16, 16);
+    void'(copy(16, -16, 4));
+    random_strings(0, 1, 16);
+    drain();
+    check_errors("source below a 4-high CU");
     clear_errors();
 
     // a string after a CTU boundary with no CU
