@@ -1531,6 +1531,23 @@ module spr_tb;
     drain();
   endtask
 
+  // A 32x8 CU whose row 4 is written by an 8-pixel copy and then by a 16-pixel copy across
+  // the word edge, sent a chosen number of cycles after the first. The second copy reads row 0
+  // on the macros of both its old words, so it reads one old word in an issue cycle of its own
+  // while the other was written by the copy just before it.
+  task automatic old_word_trial(int x, int y, int gap);
+    spr_track first;
+    cu(x, y, 32, 8);
+    void'(literals(128));
+    drain();
+    first = copy(8, -128, 0);
+    while (first.accepted < 0) @(negedge clk);
+    cycles(gap);
+    void'(copy(16, 0, -4));
+    void'(literals(104));
+    drain();
+  endtask
+
   task automatic test_latency();
     spr_track t;
     start_run();
@@ -1587,6 +1604,14 @@ module spr_tb;
     t.must_measure = 1;
     drain();
     void'(copy(12, 0, -4));
+    drain();
+
+    // old words from the beat six issue cycles back, beside a pre-read, then copied out
+    for (int gap = 0; gap < 7; gap++) old_word_trial(0, 8 + 8 * gap, gap);
+    for (int gap = 0; gap < 7; gap++) begin
+      cu(32, 8 + 8 * gap, 32, 8);
+      void'(copy(256, -32, 0));
+    end
     drain();
 
     // short strings back to back into one group
