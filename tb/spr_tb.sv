@@ -1157,7 +1157,29 @@ module spr_tb;
       drain();
     end
     ready_mode = '{0, 0};
+    cmd_gap = 0;
+    lit_gap = 0;
+    literals_first = 0;
+    for (int c = 0; c < 2; c++) short_copy_ctu();
+    drain();
   endtask
+
+  // 64x64 CUs of short copies from two rows up, most of them through the store. Their
+  // source reads keep the macros of the current slot busy, so the write-back buffer fills,
+  // and strings that end inside a word leave two entries for it that later copies read.
+  function automatic void short_copy_ctu();
+    for (int q = 0; q < 4; q++) begin
+      cu((q % 2) * 64, (q / 2) * 64, 64, 64);
+      void'(literals(128));
+      while (model.pixels_left() > 0) begin
+        int l = pick(1, min2(model.pixels_left(), 64));
+        int vx = pick(-24, 24);
+        if (model.try_copy(l, vx, -2) == 0) void'(copy(l, vx, -2));
+        else void'(literals(min2(l, 8)));
+      end
+    end
+    ctu();
+  endfunction
 
   // Every (-d, 0) CU stands at x = 0, so the part of a row outside the CU comes from the left CTU.
   task automatic test_overlap();
