@@ -59,3 +59,13 @@ utilization of the core.
      - 0 router
      - 40,815 um2, 70%
      - ``route_full_size.rst``
+   * - place-3
+     - 124,544
+     - placement
+     - -27.3
+     - -91.2
+     -
+     -
+     -
+     - 40,674 um2, 68%
+     - ``place_after_rtl_fixes.rst``
