@@ -1,12 +1,11 @@
 // Beat walk of one pipe.
-// The walk takes the string at the head of the string queue and cuts its copy
-// elements and then its literal elements into beats. A beat stays inside one
-// CU row and one destination group, and its source stays on one side of each
-// CU column edge. The first beat of a string is cut straight from the queue
-// head, so a string reaches issue one cycle after it is queued and the next
-// string follows without a gap. Each beat carries what issue needs (words,
-// macro pairs, error flags), and a skid register takes one beat while issue
-// waits, so that neither the walk nor the queue pop depend on the issue decision.
+// The string at the head of the string queue is cut into beats, copy elements
+// first and then literals, each inside one CU row and one destination group and
+// with its source on one side of each CU column edge. The first beat is cut
+// straight from the queue head, so a string reaches issue one cycle after it is
+// queued and strings follow each other without a gap. A skid register takes one
+// beat while issue waits, so neither the walk nor the queue pop depends on the
+// issue decision.
 module spr_beat #(
   parameter  PLANE = 0,
   parameter  LANES = 32,

@@ -217,14 +217,17 @@ module spr_issue #(
     end
   endgenerate
 
-  // banks, rotated by row
+  // banks, rotated by row, and addresses
   wire [LOG2NB*NSW-1:0] src_bank;
+  wire [8*NSW-1:0]      src_addr;
   wire [3*WPG-1:0]      dest_w;
   wire [LOG2NB*WPG-1:0] dest_bank;
+  wire [8*WPG-1:0]      dest_addr;
 
   generate
     for (u = 0; u < NSW; u = u + 1) begin : source_bank
       assign src_bank[LOG2NB*u +: LOG2NB] = src_w[3*u +: LOG2NB] + src_row[LOG2NB-1:0];
+      assign src_addr[8*u +: 8] = {src_row, src_w[3*u+LOG2NB +: 3-LOG2NB]};
     end
     for (i = 0; i < WPG; i = i + 1) begin : dest_bank_word
       if (WPG == 2) begin : pair
@@ -234,6 +237,7 @@ module spr_issue #(
         assign dest_w[3*i +: 3] = col;
       end
       assign dest_bank[LOG2NB*i +: LOG2NB] = dest_w[3*i +: LOG2NB] + row[LOG2NB-1:0];
+      assign dest_addr[8*i +: 8] = {row, dest_w[3*i+LOG2NB +: 3-LOG2NB]};
     end
   endgenerate
 
@@ -242,11 +246,9 @@ module spr_issue #(
 
   generate
     for (u = 0; u < NSW; u = u + 1) begin : pair_source
-      wire [2:0] w = src_w[3*u +: 3];
       for (i = 0; i < WPG; i = i + 1) begin : pair_old
-        wire [2:0] old_w = dest_w[3*i +: 3];
         wire same_macro = (src_slot[u] == slot) & (src_bank[LOG2NB*u +: LOG2NB] == dest_bank[LOG2NB*i +: LOG2NB]);
-        wire same_address = (src_row == row) & (w[2:LOG2NB] == old_w[2:LOG2NB]);
+        wire same_address = src_addr[8*u +: 8] == dest_addr[8*i +: 8];
         assign cand[NSW*i+u] = same_macro & ~same_address;
       end
     end
@@ -301,14 +303,12 @@ module spr_issue #(
       wire [8*NSW-1:0] src_address;
       wire [8*WPG-1:0] old_address;
       for (u = 0; u < NSW; u = u + 1) begin : source
-        wire [2:0] w = src_w[3*u +: 3];
         assign src_on[u] = src_request[u] & ({src_slot[u], src_bank[LOG2NB*u +: LOG2NB]} == INDEX);
-        assign src_address[8*u +: 8] = {8{src_on[u]}} & {src_row, w[2:LOG2NB]};
+        assign src_address[8*u +: 8] = {8{src_on[u]}} & src_addr[8*u +: 8];
       end
       for (i = 0; i < WPG; i = i + 1) begin : old
-        wire [2:0] w = dest_w[3*i +: 3];
         assign old_on[i] = old_request[i] & ({slot, dest_bank[LOG2NB*i +: LOG2NB]} == INDEX);
-        assign old_address[8*i +: 8] = {8{old_on[i]}} & {row, w[2:LOG2NB]};
+        assign old_address[8*i +: 8] = {8{old_on[i]}} & dest_addr[8*i +: 8];
       end
 
       // a source word and an old word on one macro share its address
