@@ -107,8 +107,8 @@ elements, with these constants.
      - 8
      - 4
    * - Write-back buffer entries
-     - 16
-     - 8
+     - 20
+     - 12
    * - Output queue entries
      - 10
      - 10
