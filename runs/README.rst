@@ -69,3 +69,13 @@ utilization of the core.
      -
      - 40,674 um2, 68%
      - ``place_after_rtl_fixes.rst``
+   * - place-4
+     - 124,747
+     - placement
+     - -1.0
+     - -1.0
+     -
+     -
+     -
+     - 40,722 um2, 68%
+     - ``place_after_rtl_fixes.rst``

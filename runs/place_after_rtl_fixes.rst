@@ -64,3 +64,9 @@ The early sign-off run on this placement passed sdc (21 of 21), constrained
 (19 of 19), exceptions (3 of 3) and the tap rule. The floorplan check passed
 and failed as it should on a DEF with one macro flipped. Clock tree and
 routing were not run on this netlist.
+
+A second clean-checkout run on commit 7d4b69b (place-4), after the beat walk
+and issue stage had been shortened further, gave 124,747 cells, 151,533 placed
+instances, 40,722 um2 (68%) and a worst setup slack of -1.0 ps, with one
+failing endpoint (``u_vector`` read pointer to the luma beat register, 24
+levels). The next worst path has +16.9 ps.
