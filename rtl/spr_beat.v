@@ -247,7 +247,7 @@ module spr_beat #(
     end
   end
 
-  // destination; the CU is aligned to its size, so OR places the cursor in it
+  // destination, placed by OR because the CU is aligned to its size
   wire [6:0]       abs_x = c_cu_x | {1'b0, c_col};
   wire [6:0]       abs_y = c_cu_y | c_row[6:0];
   wire [ROWB-1:0]  dest_row = abs_y[ROWB-1:0];

@@ -327,7 +327,7 @@ module spr_issue #(
     end
   endgenerate
 
-  // rebuilt map; the beat's own marker counts from its first cycle at issue
+  // rebuilt map, with the beat's own marker applied from its first cycle at issue
   reg  [31:0] map [0:31];
   wire [31:0] mark_cols;
   wire [31:0] mark_rows;
