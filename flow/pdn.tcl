@@ -22,7 +22,15 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch_m9 -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+
+# M5 to M8 stacks
+# Each cut gets M6 and M7 pads of its own. As one array the stack left an M6
+# pad as tall as the M8 strap, and M6 may be at most 0.64 um wide across its
+# direction (rule M6.W.2). The pads are grown to the minimum area, 0.054 um
+# tall on M6, which then needs 0.072 um of space, so the cuts stand two M6
+# tracks apart.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch \
+  -split_cuts [list M6 $stack_cut_pitch M7 $stack_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Macros

@@ -87,7 +87,7 @@ set mesh_pitch_m8 20.0
 set mesh_pitch_m9 20.0
 set mesh_offset 5.0
 set macro_grid_halo 1.0
-set stack_cut_pitch 0.114
+set stack_cut_pitch 0.128
 set m8_m9_cut_pitch 0.114
 
 # Placement
