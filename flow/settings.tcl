@@ -80,14 +80,17 @@ set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.6
 set strap_pitch 5.4
-set strap_offset 0.3
 set mesh_width 1.6
-set mesh_spacing 2.0
-set mesh_pitch_m8 20.0
+set mesh_spacing 1.0
+set mesh_pitch_m8 10.0
 set mesh_pitch_m9 20.0
 set mesh_offset 5.0
 set macro_grid_halo 1.0
+set regfile_strap_spacing 0.48
+set regfile_strap_pitch 1.2
+set regfile_strap_offset 0.3
 set stack_cut_pitch 0.128
+set stack_cut_rows 7
 set m8_m9_cut_pitch 0.114
 
 # Placement
