@@ -79,3 +79,23 @@ utilization of the core.
      -
      - 40,722 um2, 68%
      - ``place_after_rtl_fixes.rst``
+   * - grid-old
+     - 124,544
+     - routed, GDS
+     - +51.2
+     - 0
+     - +7.4
+     - none
+     - 0 router, 278 M6.W.2
+     -
+     - ``power_grid.rst``
+   * - grid-new
+     - 124,544
+     - routed, GDS
+     - +45.9
+     - 0
+     - +8.2
+     - none
+     - 0 router, 0 beyond stock
+     -
+     - ``power_grid.rst``

@@ -63,7 +63,9 @@ repair at global route 47 ps short and routed at -19.9 ps. The global router
 still reports a few hundred gcell edges over the derated capacity (570 in run
 A), all with free tracks left, and detailed routing closed with no violation.
 
-Two misses remain, both in the power grid. The IR drop is 4.8% against 3%, with
+Two misses remained, both in the power grid, and were later fixed
+(``power_grid.rst``, which also found that the drop below was read with the
+macros' Liberty power left out). The IR drop is 4.8% against 3%, with
 the worst pins in the store channels at x = 158 and 245 um, at the default
 switching activity rather than the workload's. A sign-off run of the layout
 checks on an earlier routed database passed placement, grid, routing and LVS,
