@@ -99,3 +99,13 @@ utilization of the core.
      - 0 router, 0 beyond stock
      -
      - ``power_grid.rst``
+   * - place-5
+     - 124,747
+     - placement
+     - -21.0
+     - -62.4
+     -
+     -
+     -
+     - 40,667 um2, 68%
+     - ``place_after_rtl_fixes.rst``

@@ -70,3 +70,10 @@ and issue stage had been shortened further, gave 124,747 cells, 151,533 placed
 instances, 40,722 um2 (68%) and a worst setup slack of -1.0 ps, with one
 failing endpoint (``u_vector`` read pointer to the luma beat register, 24
 levels). The next worst path has +16.9 ps.
+
+The same netlist placed again on commit fa79f67 (place-5), with the refitted
+power grid of ``power_grid.rst``, gave -21.0 ps (TNS -62.4 ps, four failing
+endpoints). The denser M5 and M8 straps and their via stacks shift the
+placement, and the worst paths move to the luma issue stage's source check
+(-21.0 ps, 14 levels) and the write-back buffer's head registers (-18.6 ps).
+This is still inside the goal, and the placement that CI makes is this one.
