@@ -1,0 +1,108 @@
+# Gate-level simulation of the routed netlist with Poppy: scan shift and each reset alone
+
+BUILD ?= build
+PNR_DIR ?= $(BUILD)/pnr
+PYTHON_EXE ?= python3
+GATESIM_DIR := $(BUILD)/gatesim
+GATESIM_NETLIST := $(PNR_DIR)/final.v
+GATESIM_SEED ?= 1
+GATESIM_CPUS ?= 8-11
+
+# The kit has RVT models only; the LVT ones are copies under the other suffix,
+# made in the build folder. Its UDPs are guarded, so the copies skip them.
+GATESIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATESIM_RVT := $(sort $(wildcard $(GATESIM_KIT)/asap7sc7p5t_*_RVT_*.v))
+GATESIM_LVT := $(patsubst %,$(GATESIM_DIR)/cells/%,$(subst _RVT_,_LVT_,$(notdir $(GATESIM_RVT))))
+GATESIM_MACROS := models/fakeram_256x128.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+GATESIM_CELLS := $(GATESIM_DIR)/cells.f
+
+GATESIM_SIM := taskset -c $(GATESIM_CPUS) poppy sim -nospecify --threads 4 --build-threads 4 \
+  --seed $(GATESIM_SEED) +seed=$(GATESIM_SEED) -f $(GATESIM_CELLS)
+
+.PHONY: gatesim gatesim-scan gatesim-reset gatesim-scan-fails gatesim-reset-fails
+
+gatesim: gatesim-scan gatesim-reset
+
+$(GATESIM_DIR)/cells/%: tools/gatesim.mk
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(GATESIM_KIT)/$(subst _LVT_,_RVT_,$*) > $@
+
+$(GATESIM_CELLS): $(GATESIM_LVT) $(GATESIM_MACROS) tools/gatesim.mk
+	@[ -n "$(GATESIM_RVT)" ] || { echo "no ASAP7 cell models under $(GATESIM_KIT)"; exit 1; }
+	@printf '%s\n' $(GATESIM_RVT) $(GATESIM_LVT) $(abspath $(GATESIM_MACROS)) > $@
+
+# Scan chain lengths and polarities, traced in the netlist
+$(GATESIM_DIR)/chains.f: $(GATESIM_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/scan_chains.py $(GATESIM_NETLIST) --out $@ > $(GATESIM_DIR)/chains.log \
+	  || { cat $(GATESIM_DIR)/chains.log; exit 1; }
+	@cat $(GATESIM_DIR)/chains.log
+
+# One run: NAME, NETLIST, TESTBENCH, TOP, PLUSARGS. Leaves the log, the exit
+# status and the verdict line in the shell variables log, status and verdict.
+define gatesim_run
+log=$(GATESIM_DIR)/$(1).log; start=$$(date +%s.%N); \
+  $(GATESIM_SIM) $(2) $(3) --top $(4) $(5) > $$log 2>&1; status=$$?; \
+  verdict=$$(grep -E '^(SCAN|RESET) (PASS|FAIL)' $$log | tail -1); \
+  printf '%s: %s, exit %s, %.1f s\n' $(1) "$${verdict:-no verdict}" $$status $$(echo "$$(date +%s.%N) - $$start" | bc)
+endef
+
+gatesim-scan: $(GATESIM_DIR)/chains.f $(GATESIM_CELLS) tb/spr_scan_tb.sv
+	@$(call gatesim_run,scan,$(GATESIM_NETLIST),tb/spr_scan_tb.sv,spr_scan_tb,-f $(GATESIM_DIR)/chains.f); \
+	  grep -E '^SCAN (shifting|chain|macro)' $$log; \
+	  [ $$status -eq 0 ] && [ "$$verdict" = "SCAN PASS" ]
+
+gatesim-reset: $(GATESIM_NETLIST) $(GATESIM_CELLS) tb/spr_reset_tb.sv
+	@mkdir -p $(GATESIM_DIR); failed=0; \
+	for run in core axi; do \
+	  $(call gatesim_run,reset-$$run,$(GATESIM_NETLIST),tb/spr_reset_tb.sv,spr_reset_tb,+reset=$$run); \
+	  grep -E '^RESET ERROR' $$log | head -5; \
+	  [ $$status -eq 0 ] && [ "$$verdict" = "RESET PASS $$run" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# Planted faults, each of which must fail its run for its own reason
+GATESIM_FAULTS := $(GATESIM_DIR)/faults
+
+# Chains whose tally shows a wrong or unknown bit
+gatesim_failed_chains = grep -E '^SCAN chain' $$log | grep -v ' 0 wrong, 0 unknown' | sed -E 's/^SCAN chain +([0-9]+):.*/\1/' | xargs
+
+gatesim-scan-fails: $(GATESIM_DIR)/chains.f $(GATESIM_CELLS) tb/spr_scan_tb.sv scripts/plant_fault.py
+	@mkdir -p $(GATESIM_FAULTS); failed=0; \
+	perl -pe 's/(\+chain_length_3=)(\d+)/$$1.($$2+1)/e' $(GATESIM_DIR)/chains.f > $(GATESIM_FAULTS)/length.f; \
+	$(call gatesim_run,faults/length,$(GATESIM_NETLIST),tb/spr_scan_tb.sv,spr_scan_tb,-f $(GATESIM_FAULTS)/length.f); \
+	chains=$$($(gatesim_failed_chains)); \
+	if [ "$$verdict" = "SCAN FAIL: 1 checks failed" ] && [ "$$chains" = "3" ]; then \
+	  echo "gatesim-scan-fails: chain 3 one flop too long was caught on chain 3 alone"; \
+	else echo "gatesim-scan-fails: chain 3 one flop too long gave failing chains '$$chains'"; failed=1; fi; \
+	perl -pe 's/(\+chain_inverted_15=)([01])/$$1.(1-$$2)/e' $(GATESIM_DIR)/chains.f > $(GATESIM_FAULTS)/polarity.f; \
+	$(call gatesim_run,faults/polarity,$(GATESIM_NETLIST),tb/spr_scan_tb.sv,spr_scan_tb,-f $(GATESIM_FAULTS)/polarity.f); \
+	chains=$$($(gatesim_failed_chains)); \
+	if [ "$$verdict" = "SCAN FAIL: 1 checks failed" ] && [ "$$chains" = "15" ]; then \
+	  echo "gatesim-scan-fails: chain 15 with the wrong polarity was caught on chain 15 alone"; \
+	else echo "gatesim-scan-fails: chain 15 with the wrong polarity gave failing chains '$$chains'"; failed=1; fi; \
+	$(PYTHON_EXE) scripts/plant_fault.py $(GATESIM_NETLIST) --out $(GATESIM_FAULTS)/enable.v \
+	  --macro-enable fakeram_256x128 || exit 1; \
+	$(call gatesim_run,faults/enable,$(GATESIM_FAULTS)/enable.v,tb/spr_scan_tb.sv,spr_scan_tb,-f $(GATESIM_DIR)/chains.f); \
+	chains=$$($(gatesim_failed_chains)); \
+	grep -E '^SCAN macro' $$log; \
+	if [ "$$verdict" = "SCAN FAIL: 1 checks failed" ] && [ -z "$$chains" ] \
+	  && grep -q 'macro enable 1 during shift' $$log; then \
+	  echo "gatesim-scan-fails: a store macro enabled in shift was caught"; \
+	else echo "gatesim-scan-fails: a store macro enabled in shift was not caught"; failed=1; fi; \
+	rm -f $(GATESIM_FAULTS)/enable.v; \
+	exit $$failed
+
+gatesim-reset-fails: $(GATESIM_NETLIST) $(GATESIM_CELLS) tb/spr_reset_tb.sv scripts/plant_fault.py
+	@mkdir -p $(GATESIM_FAULTS); failed=0; \
+	for fault in "core lit_ready rst_n" "axi s_axi_bvalid s_axi_aresetn"; do \
+	  set -- $$fault; \
+	  $(PYTHON_EXE) scripts/plant_fault.py $(GATESIM_NETLIST) --out $(GATESIM_FAULTS)/reset-$$2.v \
+	    --reset-tie $$2 $$3 || exit 1; \
+	  $(call gatesim_run,faults/reset-$$2,$(GATESIM_FAULTS)/reset-$$2.v,tb/spr_reset_tb.sv,spr_reset_tb,+reset=$$1); \
+	  if [ "$$verdict" = "RESET FAIL $$1" ] && grep -qE "^RESET ERROR $$1, in reset edge 0: $$2 is [01]*x" $$log; then \
+	    echo "gatesim-reset-fails: $$2 without its reset stayed unknown in the $$1 run"; \
+	  else echo "gatesim-reset-fails: $$2 without its reset was not caught in the $$1 run"; failed=1; fi; \
+	  rm -f $(GATESIM_FAULTS)/reset-$$2.v; \
+	done; \
+	exit $$failed
