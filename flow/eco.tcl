@@ -80,6 +80,7 @@ global_connect
 check_placement
 
 save_stage eco
+save_netlist eco
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/eco.spef

@@ -40,3 +40,10 @@ proc save_stage {name} {
   write_db $results_dir/$name.odb
   write_def $results_dir/$name.def
 }
+
+# The netlist of a routed stage, without the cells that have no logic
+proc save_netlist {name} {
+  global results_dir tap_master
+  set physical [list $tap_master FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+  write_verilog -remove_cells $physical $results_dir/$name.v
+}

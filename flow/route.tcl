@@ -54,6 +54,7 @@ check_placement
 
 # The database goes out before extraction, which drops the router's patches.
 save_stage final
+save_netlist final
 
 # Timing on extracted wires at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
