@@ -15,6 +15,9 @@ libset: $(LIBSET)/ss.lib.list
 $(LIBSET)/ss.lib.list: scripts/libset.sh
 	bash scripts/libset.sh $(LIBSET)
 
+# The script writes every list of the set
+$(addprefix $(LIBSET)/,ff.lib.list tt.lib.list macros.lib.list macros.lef.list lef.list gds.list dont_use.txt): $(LIBSET)/ss.lib.list ;
+
 synth: $(SYNTH_NETLIST)
 
 # Stages of an older run must not mix with the new ones. The equivalence
@@ -40,3 +43,41 @@ equiv-synth: $(SYNTH_NETLIST)
 	  > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' eqcheck.log run.log | tail -1; echo "eqcheck exit $$status"; exit $$status; }
+
+# The routed netlist against the RTL. Scan is held off by scan_en = 0, and the
+# scan outputs, which the RTL ties low, leave both designs.
+EQUIV_FINAL_DIR ?= $(BUILD)/equiv-final
+FINAL_NETLIST ?= $(BUILD)/pnr/final.v
+
+.PHONY: equiv-final equiv-final-fails
+
+equiv-final: $(FINAL_NETLIST) $(RTL_SOURCES) $(LIBSET)/ss.lib.list tools/equiv_synth.yaml
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	gatesyn ref --top spr_recon --remove-port scan_out \
+	  $(addprefix --lib ,$(shell cat $(LIBSET)/ss.lib.list $(LIBSET)/macros.lib.list)) \
+	  -o $(EQUIV_FINAL_DIR)/in/reference.v --findings $(EQUIV_FINAL_DIR)/in/reference.findings \
+	  $(RTL_SOURCES) > $(EQUIV_FINAL_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_FINAL_DIR)/ref.log; exit 1; }
+	python3 scripts/drop_port.py scan_out $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/spr_recon.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
+	{ cat tools/equiv_synth.yaml; \
+	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(LIBSET)/ss.lib.list $(LIBSET)/macros.lib.list | paste -sd,)]"; } \
+	  > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log run.log | tail -1; echo "eqcheck exit $$status"; exit $$status; }
+
+# The check must refuse a netlist with one AND gate made an OR
+equiv-final-fails: $(FINAL_NETLIST)
+	mkdir -p $(BUILD)/equiv-final-bad
+	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(FINAL_NETLIST) > $(BUILD)/equiv-final-bad/final.v
+	@! cmp -s $(FINAL_NETLIST) $(BUILD)/equiv-final-bad/final.v || { echo "no AND gate found to change"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(BUILD)/equiv-final-bad/final.v \
+	    EQUIV_FINAL_DIR=$(BUILD)/equiv-final-bad/run > $(BUILD)/equiv-final-bad/make.log 2>&1; then \
+	  echo "equiv-final-fails: the changed gate was proved equal"; exit 1; \
+	fi; \
+	if grep -q 'eqcheck exit 1$$' $(BUILD)/equiv-final-bad/make.log; then \
+	  grep -h 'Verdict' $(BUILD)/equiv-final-bad/make.log | tail -1 | cut -c1-160; \
+	  echo "equiv-final-fails: the changed gate was caught"; \
+	else \
+	  tail -5 $(BUILD)/equiv-final-bad/make.log; echo "equiv-final-fails: no counterexample verdict"; exit 1; \
+	fi
