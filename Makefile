@@ -17,6 +17,7 @@ include tools/synth.mk
 include tools/sim.mk
 include tools/pnr.mk
 include tools/route.mk
+include tools/gatesim.mk
 
 # Sign-off groups that need only the sources
 signoff-function:

@@ -403,9 +403,18 @@ When a write and a read arrive at the same edge, the write goes first.
 Resets
 ------
 
-The two resets are independent. Each is synchronous and active low, and its
-effect is staged so that no port takes a transfer while the logic behind it
-is in reset.
+The two resets are independent once both have been applied. Each is
+synchronous and active low, and its effect is staged so that no port takes a
+transfer while the logic behind it is in reset.
+
+At power-up ``s_axi_aresetn`` must be asserted for at least two
+``s_axi_aclk`` edges before, or while, ``rst_n`` is released for the first
+time. The registers take requests from the slave by a toggle, and a slave
+that has never been reset can hold a random request, which the core would
+apply after its own reset (a write to ``CTRL.HALT`` among them). The
+gate-level reset simulation shows this: from an unknown start, a core reset
+alone leaves ``cmd_ready`` unknown two edges after release, while the same
+reset after a slave reset leaves every core output known.
 
 Core reset (``rst_n``)
   Let E0 be the first ``clk`` edge that samples ``rst_n`` low. At E0,

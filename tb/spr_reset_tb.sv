@@ -137,11 +137,22 @@ module spr_reset_tb;
   initial begin
     errors = 0;
     checks = 0;
-    if (!$value$plusargs("reset=%s", run) || !(run inside {"core", "axi"})) begin
-      $display("RESET FAIL: +reset=core or +reset=axi must be given");
+    if (!$value$plusargs("reset=%s", run) || !(run inside {"core", "axi", "power_up"})) begin
+      $display("RESET FAIL: +reset=core, +reset=axi or +reset=power_up must be given");
       $fatal(1);
     end
-    core = run == "core";
+    core = run != "axi";
+
+    // Power-up order: the slave is reset and released first, while the core
+    // domain is still unknown, and the core reset then comes alone. The core
+    // run without it shows what a slave that was never reset does to the core.
+    if (run == "power_up") begin
+      s_axi_aresetn = 1'b0;
+      repeat (4) @(posedge s_axi_aclk);
+      s_axi_aresetn = 1'b1;
+      repeat (4) @(posedge s_axi_aclk);
+      @(negedge clk);
+    end
 
     // Asserted from the start, the other reset high throughout
     if (core)
