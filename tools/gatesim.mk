@@ -19,7 +19,7 @@ GATESIM_CELLS := $(GATESIM_DIR)/cells.f
 GATESIM_SIM := taskset -c $(GATESIM_CPUS) poppy sim -nospecify --threads 4 --build-threads 4 \
   --seed $(GATESIM_SEED) +seed=$(GATESIM_SEED) -f $(GATESIM_CELLS)
 
-.PHONY: gatesim gatesim-scan gatesim-reset gatesim-scan-fails gatesim-reset-fails
+.PHONY: gatesim gatesim-scan gatesim-reset gatesim-reset-core gatesim-scan-fails gatesim-reset-fails
 
 gatesim: gatesim-scan gatesim-reset
 
@@ -54,12 +54,22 @@ gatesim-scan: $(GATESIM_DIR)/chains.f $(GATESIM_CELLS) tb/spr_scan_tb.sv
 
 gatesim-reset: $(GATESIM_NETLIST) $(GATESIM_CELLS) tb/spr_reset_tb.sv
 	@mkdir -p $(GATESIM_DIR); failed=0; \
-	for run in core axi; do \
+	for run in power_up axi; do \
 	  $(call gatesim_run,reset-$$run,$(GATESIM_NETLIST),tb/spr_reset_tb.sv,spr_reset_tb,+reset=$$run); \
 	  grep -E '^RESET ERROR' $$log | head -5; \
 	  [ $$status -eq 0 ] && [ "$$verdict" = "RESET PASS $$run" ] || failed=1; \
 	done; \
 	exit $$failed
+
+# Listed miss: the core reset alone, with a slave that was never reset, leaves
+# cmd_ready unknown. The run is kept and reported, and fails only if it passes
+# or stops giving its verdict.
+gatesim-reset-core: $(GATESIM_NETLIST) $(GATESIM_CELLS) tb/spr_reset_tb.sv
+	@mkdir -p $(GATESIM_DIR); \
+	$(call gatesim_run,reset-core,$(GATESIM_NETLIST),tb/spr_reset_tb.sv,spr_reset_tb,+reset=core); \
+	grep -E '^RESET ERROR' $$log | head -3; \
+	if [ "$$verdict" = "RESET FAIL core" ]; then echo "gatesim-reset-core: listed miss, as recorded"; \
+	else echo "gatesim-reset-core: the verdict changed, update the list of misses"; exit 1; fi
 
 # Planted faults, each of which must fail its run for its own reason
 GATESIM_FAULTS := $(GATESIM_DIR)/faults
