@@ -9,6 +9,11 @@ set aspect_tolerance 0.05
 set channel_tolerance 0.5
 
 read_technology
+# The kit's SLVT cells are read too, or a DEF that uses one would not load and
+# the threshold check below could never see it.
+foreach lef [glob $platform_dir/lef/asap7sc7p5t_*_SL_*.lef] {
+  read_lef $lef
+}
 read_libraries
 read_def $def_file
 read_sdc $flow_sdc
@@ -42,7 +47,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
     lappend std_cells $inst
     if {[$inst isPlaced]} {
       incr placed
@@ -54,8 +59,12 @@ puts "$def_file: [llength $std_cells] cells, [llength $macros] macros, [expr {$i
 
 # Outline
 set ratio [expr {$die_width / $die_height}]
-verdict outline [expr {abs($ratio - 1 / $core_aspect) <= $aspect_tolerance / $core_aspect}] \
-  [format "%.2f x %.2f um, width over height %.3f" $die_width $die_height $ratio]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$core xMax]}]] \
+  [um [expr {[$core yMin] - [$die yMin]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+set wrong_margins [lmap margin $margins {expr {abs($margin - $core_margin) > 0.01 ? $margin : [continue]}}]
+verdict outline [expr {abs($ratio - 1 / $core_aspect) <= $aspect_tolerance / $core_aspect && [llength $wrong_margins] == 0}] \
+  [format "%.2f x %.2f um, width over height %.3f, core margins %s um (west east south north)" \
+    $die_width $die_height $ratio [lmap margin $margins {format %.2f $margin}]]
 
 # Utilization, at the floorplan only
 if {!$is_placed} {
@@ -327,6 +336,33 @@ foreach layer [concat $side_pin_layers $north_pin_layers] {
     lappend wrong "pin layer $layer"
   }
 }
+
+# Signal and clock wires, in a routed DEF
+# Pin access may use M1, so the allowed range for wires starts there.
+set wire_layers {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      set name [$layer getName]
+      if {![dict exists $wire_layers $name]} {
+        dict set wire_layers $name [$net getName]
+      }
+    }
+  }
+}
+dict for {layer net} $wire_layers {
+  if {[layer_number $layer] > $top_allowed} {
+    lappend wrong "net $net routed on $layer"
+  }
+}
+
 set supply_layers {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -352,7 +388,7 @@ foreach layer [dict keys $supply_layers] {
   }
 }
 verdict routing_layers [expr {[llength $wrong] == 0}] \
-  [expr {[llength $wrong] ? [join $wrong "; "] : "signals $signal_layers, clocks $clock_layers, supplies [expr {[dict size $supply_layers] ? "on [lsort [dict keys $supply_layers]]" : "not built yet"}]"}]
+  [expr {[llength $wrong] ? [join $wrong "; "] : "signals $signal_layers, clocks $clock_layers, wires [expr {[dict size $wire_layers] ? "on [lsort [dict keys $wire_layers]]" : "not routed yet"}], supplies [expr {[dict size $supply_layers] ? "on [lsort [dict keys $supply_layers]]" : "not built yet"}]"}]
 
 # Threshold voltages
 set slvt {}
