@@ -1,0 +1,76 @@
+# Clock tree and routed layout checks, and the planted faults that each must catch
+
+BUILD ?= build
+PNR_DIR ?= $(BUILD)/pnr
+PYTHON_EXE ?= python3
+LIBSET ?= $(BUILD)/libset
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_CPUS ?= 11-14
+CHECK_FAULTS := $(CHECK_DIR)/faults
+
+CHECK_FLOORPLAN_DEF := $(PNR_DIR)/1_floorplan.def
+CHECK_PLACED_DEF := $(PNR_DIR)/5_place.def
+CHECK_FINAL_DEF := $(PNR_DIR)/final.def
+CHECK_FINAL_SPEF := $(PNR_DIR)/final.spef
+CHECK_SLVT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+CHECK_RUN := PNR_LIBSET=$(LIBSET) taskset -c $(CHECK_CPUS) openroad -exit -no_splash
+CHECK_LINES := grep -E '^(ok|FAIL|check_)|^Error'
+
+.PHONY: check-clocks check-routed check-fails
+
+# Tree targets on the routed, extracted layout
+check-clocks: $(CHECK_FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@PNR_CHECK_DEF=$(CHECK_FINAL_DEF) PNR_CHECK_SPEF=$(CHECK_FINAL_SPEF) \
+	  $(CHECK_RUN) flow/check_clocks.tcl > $(CHECK_DIR)/clocks.log 2>&1; status=$$?; \
+	  $(CHECK_LINES) $(CHECK_DIR)/clocks.log; \
+	  exit $$status
+
+# Floorplan, scan, layer and threshold targets on the routed layout
+check-routed: $(CHECK_FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@PNR_CHECK_DEF=$(CHECK_FINAL_DEF) $(CHECK_RUN) flow/check_floorplan.tcl > $(CHECK_DIR)/routed.log 2>&1; status=$$?; \
+	  $(CHECK_LINES) $(CHECK_DIR)/routed.log; \
+	  exit $$status
+
+# Fail test NAME, FAULT, DEF, CHECKER, pattern of the FAIL lines it must cause
+# The checker must exit non-zero, show a FAIL line of the planted kind and no
+# other FAIL line. An empty FAULT runs the checker on the DEF as it is.
+define check_fail
+check-fail-$(1): $(3) scripts/plant_def_fault.py $(4)
+	@mkdir -p $(CHECK_FAULTS)
+	@log=$(CHECK_FAULTS)/$(1).log; def=$(CHECK_FAULTS)/$(1).def; \
+	  if [ -n "$(2)" ]; then \
+	    $(PYTHON_EXE) scripts/plant_def_fault.py $(2) $(3) $$$$def --slvt-lef $(CHECK_SLVT_LEF) > $$$$log 2>&1 \
+	      || { cat $$$$log; exit 1; }; \
+	  else \
+	    def=$(3); echo "planted: none, $(3) as it is" > $$$$log; \
+	  fi; \
+	  PNR_CHECK_DEF=$$$$def $(CHECK_RUN) $(4) >> $$$$log 2>&1; status=$$$$?; \
+	  [ "$$$$def" = "$(3)" ] || rm -f $$$$def; \
+	  caught=$$$$(grep -E '^FAIL  ($(5))' $$$$log); \
+	  others=$$$$(grep -E '^FAIL ' $$$$log | grep -v -E '^FAIL  ($(5))'); \
+	  echo "$(1): $$$$(grep '^planted:' $$$$log | head -1)"; \
+	  if [ $$$$status -ne 0 ] && [ -n "$$$$caught" ] && [ -z "$$$$others" ]; then \
+	    echo "$$$$caught" | sed 's/^/  caught: /'; \
+	  else \
+	    echo "  not caught for its reason (exit $$$$status)"; \
+	    grep -E '^(FAIL|Error)' $$$$log | head -5 | sed 's/^/  /'; \
+	    exit 1; \
+	  fi
+endef
+
+$(eval $(call check_fail,outline,die_area,$(CHECK_FLOORPLAN_DEF),flow/check_floorplan.tcl,outline\b))
+$(eval $(call check_fail,slvt,slvt,$(CHECK_PLACED_DEF),flow/check_floorplan.tcl,no_slvt +1 SLVT cells))
+$(eval $(call check_fail,pins,pin_layer,$(CHECK_PLACED_DEF),flow/check_floorplan.tcl,pins +1 misplaced.* on left M3))
+$(eval $(call check_fail,scan,scan_cut,$(CHECK_PLACED_DEF),flow/check_floorplan.tcl,scan_chains +chain [0-9]+ ends after))
+$(eval $(call check_fail,routing,route_layer,$(CHECK_FINAL_DEF),flow/check_floorplan.tcl,routing_layers .*routed on M8))
+$(eval $(call check_fail,clock_tree,,$(CHECK_PLACED_DEF),flow/check_clocks.tcl,(axi_)?clk_(insertion|skew)))
+
+CHECK_FAIL_TESTS := outline slvt pins scan routing clock_tree
+.PHONY: $(addprefix check-fail-,$(CHECK_FAIL_TESTS))
+
+# Every planted fault, each caught for its own reason; -j runs them side by side
+check-fails: $(addprefix check-fail-,$(CHECK_FAIL_TESTS))
+	@echo "check-fails: $(words $(CHECK_FAIL_TESTS)) planted faults caught"
