@@ -40,6 +40,13 @@ foreach inst [$block getInsts] {
 set core_area_goal [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [snap [expr {sqrt($core_area_goal / $core_aspect)}] $site_width]
 set core_height [snap [expr {$core_width * $core_aspect}] $row_height]
+
+# The outline was fixed at RTL freeze from the size above, so a later netlist
+# keeps it and only its utilization moves.
+if {[info exists frozen_core]} {
+  puts [format "  sized %.3f x %.3f um, frozen outline %.3f x %.3f um" $core_width $core_height {*}$frozen_core]
+  lassign $frozen_core core_width core_height
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts "Core sizing"

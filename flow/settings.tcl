@@ -16,6 +16,9 @@ set reports_dir $results_dir/reports
 set target_utilization 0.62
 set core_aspect 0.5
 set core_margin 2.16
+
+# Outline at RTL freeze: 62% utilization on the frozen netlist, 640 rows
+set frozen_core {345.546 172.800}
 set place_site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
