@@ -37,3 +37,30 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 
 [power]
 workload = "test=workload"
+
+# Ports that the netlist leaves unread or constant, as the interface defines them
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the slave answers every access with OKAY, and unmapped addresses read 0 (Luing-SPR interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are whole 32-bit words and address bits 1:0 are ignored (Luing-SPR interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no register has a writable bit above bit 6, and only CTRL.HALT, in byte 0, takes its byte strobe; ERR clears its flags 6:0 by a write of ones (Luing-SPR interface, Registers)"
+
+# Outline fixed at RTL freeze (Luing-SPR specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+min = 349.86
+max = 349.87
+
+[[goal]]
+figure = "die_height_um"
+min = 177.11
+max = 177.13
