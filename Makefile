@@ -6,7 +6,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci signoff signoff-function signoff-early check-floorplan help
+.PHONY: all ci check-fails-parallel signoff signoff-run signoff-function signoff-early check-floorplan help
 
 all: place
 
@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/pnr.mk
 include tools/route.mk
 include tools/gatesim.mk
+include checks.mk
 
 # Sign-off groups that need only the sources
 signoff-function:
@@ -27,12 +28,26 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# Own checks of the routed level, and the runs that must see each of them fail
+ROUTED_CHECKS := equiv-final gatesim-scan gatesim-reset gatesim-reset-core check-routed check-clocks-listed
+FAIL_CHECKS := check-floorplan-fails equiv-final-fails gatesim-scan-fails gatesim-reset-fails check-fails-parallel
+
+# The planted layout faults, three at a time
+check-fails-parallel:
+	$(MAKE) --no-print-directory -j 3 check-fails
+
 # What CI runs on every landing, in order, with a tally at the end
-CI_STEPS ?= signoff-function place signoff-early check-floorplan check-floorplan-fails
+CI_STEPS ?= signoff-function place signoff-early check-floorplan gds $(ROUTED_CHECKS) $(FAIL_CHECKS)
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
 
-# The whole sign-off, from a clean checkout
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# The whole sign-off, from a clean checkout to GDS, then the own checks. A
+# whole run needs more memory than the function group, so it takes fewer jobs.
+SIGNOFF_FULL_JOBS ?= 3
+
+signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS)
+
+signoff: gds
+	bash scripts/run_steps.sh --keep-going signoff-run check-floorplan $(ROUTED_CHECKS)

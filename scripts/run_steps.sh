@@ -1,6 +1,12 @@
 #!/usr/bin/env bash
-# Run make targets in order, stop at the first failure, and print a tally
+# Run make targets in order, stop at the first failure unless --keep-going is
+# given, and print a tally
 set -u
+keep_going=0
+if [ "${1:-}" = "--keep-going" ]; then
+  keep_going=1
+  shift
+fi
 passed=0
 failed=0
 for target in "$@"; do
@@ -11,7 +17,7 @@ for target in "$@"; do
   else
     failed=$((failed + 1))
     echo "=== $target: FAIL"
-    break
+    [ "$keep_going" -eq 1 ] || break
   fi
 done
 echo "ci: $passed passed, $failed failed"
