@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 GATESIM_DIR := $(BUILD)/gatesim
 GATESIM_NETLIST := $(PNR_DIR)/final.v
 GATESIM_SEED ?= 1
-GATESIM_CPUS ?= 8-11
+GATESIM_CPUS ?= 0-7
 
 # The kit has RVT models only; the LVT ones are copies under the other suffix,
 # made in the build folder. Its UDPs are guarded, so the copies skip them.
