@@ -3,6 +3,10 @@ include = "signoff/spr_recon.limits.toml"
 design = "design.json"
 patience = 3
 
+# s_axi_aclk is clk divided by two with its rising edges on clk's, and the
+# constraints time every path between them (Luing-SPR interface, Ports)
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/synth/spr_recon.v"
 def = "build/pnr/final.def"
