@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] load.tcl]
 
 load_stage 4_stitch
 
+# Every port gets a buffer of its own, so that no port meets logic directly
+# and the drivers and loads of the port budgets see one known cell.
+buffer_ports
+
 # The first placement already sets the chains, so this one starts from it.
 global_placement -timing_driven -skip_initial_place -density $place_density
 
