@@ -665,6 +665,8 @@ module spr_tb;
   endfunction
 
   // Core clock: handshakes, checks and drivers
+  bit core_known = 0;
+
   always @(posedge clk) begin
     bit cmd_taken;
     bit lit_taken;
@@ -682,12 +684,12 @@ module spr_tb;
 
     // east
     if (!luma_ready || !chroma_ready) last_ready_low = edge_count;
-    if (luma_valid && luma_ready) take_transfer(LUMA);
-    if (chroma_valid && chroma_ready) take_transfer(CHROMA);
+    if (luma_valid && luma_ready && core_known) take_transfer(LUMA);
+    if (chroma_valid && chroma_ready && core_known) take_transfer(CHROMA);
 
     // west
-    cmd_taken = cmd_valid && cmd_ready;
-    lit_taken = lit_valid && lit_ready;
+    cmd_taken = cmd_valid && cmd_ready && core_known;
+    lit_taken = lit_valid && lit_ready && core_known;
     if (cmd_taken) begin
       spr_track t;
       t = tracks[cmd_queue.pop_front()];
@@ -706,6 +708,7 @@ module spr_tb;
     lit_stuck = (lit_valid && !lit_ready) ? lit_stuck + 1 : 0;
 
     // reset edges
+    if (!rst_n) core_known = 1;
     if (!rst_n && !core_episode && edge_count > 1) begin
       core_episode = 1;
       core_e0 = edge_count;
@@ -770,6 +773,10 @@ module spr_tb;
   longint axi_a1 = -1;
   bit axi_episode = 0;
 
+  // Outputs are judged only from the edge after the first one that sampled
+  // their reset, since they start from any value
+  bit axi_known = 0;
+
   always @(posedge s_axi_aclk) begin
     aclk_count++;
 
@@ -800,7 +807,7 @@ module spr_tb;
     if (trace && (s_axi_awvalid || s_axi_arvalid || s_axi_bvalid || s_axi_rvalid))
       $display("trace: aclk %0d edge %0d aw %b%b w %b%b ar %b%b b %b r %b", aclk_count, edge_count, s_axi_awvalid,
                s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_arvalid, s_axi_arready, s_axi_bvalid, s_axi_rvalid);
-    if (s_axi_bvalid && s_axi_bready) begin
+    if (s_axi_bvalid && s_axi_bready && axi_known) begin
       if (b_pending == 0) fail("AXI write response with no write outstanding");
       else begin
         b_pending--;
@@ -810,7 +817,7 @@ module spr_tb;
         if (s_axi_bresp != 0) fail("AXI write response not OKAY");
       end
     end
-    if (s_axi_rvalid && s_axi_rready) begin
+    if (s_axi_rvalid && s_axi_rready && axi_known) begin
       if (r_pending == 0) fail("AXI read response with no read outstanding");
       else begin
         r_pending--;
@@ -822,6 +829,7 @@ module spr_tb;
     end
 
     // slave reset drops what is in flight
+    if (!s_axi_aresetn) axi_known = 1;
     if (!s_axi_aresetn && !axi_episode) begin
       axi_episode = 1;
       axi_a0 = aclk_count;
