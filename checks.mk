@@ -27,18 +27,19 @@ check-clocks: $(CHECK_FINAL_DEF)
 	  $(CHECK_LINES) $(CHECK_DIR)/clocks.log; \
 	  exit $$status
 
-# Listed misses of the tree check: the check runs, and this passes only while
-# exactly these items fail, so a new failure or a met target shows up
+# Listed misses of the tree check: the check runs, and this passes while no
+# item outside the list fails. A listed target that is met is reported, so
+# that the list can shrink.
 CHECK_CLOCKS_MISSES := clk_insertion clk_skew
 
 check-clocks-listed: check-clocks-log
-	@failed=$$(grep -E '^FAIL ' $(CHECK_DIR)/clocks.log | awk '{print $$2}' | sort | xargs); \
-	  listed=$$(echo $(CHECK_CLOCKS_MISSES) | tr ' ' '\n' | sort | xargs); \
-	  if [ "$$failed" = "$$listed" ] && grep -q '^check_clocks: ' $(CHECK_DIR)/clocks.log; then \
-	    echo "check-clocks-listed: only the listed misses failed ($$failed)"; \
-	  else \
-	    echo "check-clocks-listed: failed '$$failed', listed '$$listed'"; exit 1; \
-	  fi
+	@grep -q '^check_clocks: ' $(CHECK_DIR)/clocks.log || { echo "check-clocks-listed: the check did not finish"; exit 1; }; \
+	  failed=$$(grep -E '^FAIL ' $(CHECK_DIR)/clocks.log | awk '{print $$2}' | sort | xargs); \
+	  unlisted=$$(for item in $$failed; do case " $(CHECK_CLOCKS_MISSES) " in *" $$item "*) ;; *) echo $$item;; esac; done | xargs); \
+	  met=$$(for item in $(CHECK_CLOCKS_MISSES); do case " $$failed " in *" $$item "*) ;; *) echo $$item;; esac; done | xargs); \
+	  [ -z "$$met" ] || echo "check-clocks-listed: listed but met now: $$met"; \
+	  if [ -n "$$unlisted" ]; then echo "check-clocks-listed: failed and not listed: $$unlisted"; exit 1; fi; \
+	  echo "check-clocks-listed: failed only as listed ($${failed:-nothing})"
 
 check-clocks-log: $(CHECK_FINAL_DEF)
 	@mkdir -p $(CHECK_DIR)
