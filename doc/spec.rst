@@ -316,8 +316,8 @@ Size
 
 The first synthesis of the whole design at ``LANES = 32`` gave 128,279 cells
 with 26,725 flops, against the estimate of about 80,000 placed instances. The
-current netlist has 121,990 cells (``make synth``, slow-corner RVT and LVT
-libraries), split as follows.
+netlist at RTL freeze has 124,747 cells (``make synth``, slow-corner RVT and
+LVT libraries), split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -326,26 +326,38 @@ libraries), split as follows.
      - Cells
      - Flops
    * - Luma pipe (``u_luma``)
-     - 80,908
-     - 16,290
-   * - of which merge, history and merge-output line
-     - 30,820
-     - 3,366
+     - 83,209
+     - 17,216
+   * - of which merge and history select
+     - 32,421
+     - 4,060
+   * - of which write-back buffer
+     - 13,723
+     - 3,533
    * - of which store, snapshot and read registers
-     - 17,971
-     - 3,462
+     - 11,925
+     - 2,825
+   * - of which address generation and issue
+     - 11,328
+     - 2,267
+   * - of which alignment
+     - 8,370
+     - 1,537
+   * - of which output queue
+     - 4,858
+     - 2,994
    * - Chroma pipe (``u_chroma``)
-     - 35,491
-     - 9,297
+     - 35,960
+     - 9,745
    * - Vector unit
-     - 2,603
-     - 1,108
+     - 2,547
+     - 1,113
    * - Intake, registers, AXI slave, reset, top
-     - 2,988
+     - 3,031
      - 661
    * - Total
-     - 121,990
-     - 27,356
+     - 124,747
+     - 28,735
 
 The design is off the estimate at 32 lanes, and it is neither padded nor cut.
 Most of the excess is the price of a pipe that never stalls after issue: each
@@ -358,13 +370,24 @@ a store word, which the pipes do not support. The size also sits above the
 110,000 cells that one sign-off level is known to fit on the build machine, so
 a whole sign-off run may need fewer parallel jobs.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 73b19ac, the last change to ``rtl/``, after the
+first full pass from RTL to GDS called for no further change. From here on a
+change to the RTL is an ECO: the frozen RTL and scripts stay as they are, and
+the change is a patch applied to a copy, with its own sign-off configuration.
+The outline below was fixed at the same point.
+
 Floorplan
 ---------
 
-The core is sized from the synthesized area so that standard cells and macros
-fill 62% of it at the floorplan. With 18,500 um2 of cells and 17,600 um2 of
-macros this gives a core of 341.5 x 170.6 um (2.0:1), in a die of
-345.8 x 175.0 um.
+The core was sized from the synthesized area so that standard cells and
+macros fill 62% of it at the floorplan. With 19,411 um2 of cells and
+17,603 um2 of macros on the netlist at RTL freeze this gives a core of
+345.546 x 172.800 um (2.0:1, 640 rows), in a die of 349.866 x 177.120 um.
+That outline is now fixed in the flow's settings and held as a sign-off goal,
+so a later netlist changes the utilization and not the outline.
 
 The twelve store macros (16.72 x 84 um) stand in one band along the south
 edge. Bank ``k`` of slot A (mirrored, pins east) faces bank ``k`` of slot B
@@ -389,7 +412,17 @@ on M5 and leaves of at most 32 sinks. The macros' clock pins are taken off
 before the tree is built and each is then driven by its own buffer beside the
 nearest register leaf, so that the macros are balanced with the registers.
 The plan's targets are 300 ps of insertion and 40 ps of skew at the slow
-corner.
+corner, which ``make check-clocks`` measures on the routed, extracted layout
+from the clock port to every register and macro clock pin, without OCV. On
+the routed layout of the first full pass (runs record "First full pass")
+``axi_clk`` meets both (250.8 ps latest arrival, 1.1 ps skew), while ``clk``
+misses both, with arrivals of 281.6 to 335.5 ps (301.9 ps mean) and 53.8 ps
+of skew. The tree's own estimate after it was built was 299.5 to 327.1 ps
+with 27.6 ps of skew, so about half of the routed skew comes from the routed
+clock wires. Both misses are listed, CI fails if any other item of the check
+fails, and a listed target that is met is reported. With port buffers the
+same netlist routes to 39.7 ps of skew and a latest arrival of 342.2 ps, so
+the skew miss is marginal and the insertion miss is not.
 
 Timing budget
 -------------
