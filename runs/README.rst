@@ -109,3 +109,33 @@ utilization of the core.
      -
      - 40,667 um2, 68%
      - ``place_after_rtl_fixes.rst``
+   * - full-1
+     - 124,747
+     - routed, GDS, whole sign-off
+     - +40.3
+     - 0
+     - +5.4
+     - none
+     - 0 router
+     - 42,201 um2, 71%
+     - ``full_pass.rst``
+   * - clock-upper
+     - 124,747
+     - routed
+     - +51.4
+     - 0
+     - +5.5
+     - none
+     - 0 router
+     - 42,249 um2, 71%
+     - ``full_pass.rst``
+   * - full-2
+     - 124,747
+     - routed, GDS, sign-off in part
+     - +29.3
+     - 0
+     - +7.3
+     - none
+     - 0 router
+     - 42,126 um2, 71%
+     - ``full_pass.rst``
