@@ -58,7 +58,7 @@ Sign-off result
    * - Static IR drop on the workload's activity
      - 1.04% (7.3 mV), limit 3% (estimate)
    * - Coverage
-     - lines 100%, branches 99.75%; toggles are not reported
+     - lines 100%, branches 99.75%; sign-off reports no toggles
    * - Mutants
      - 93.3% of 30, 100% of 20 in control logic
    * - Latency and left-CTU rate
@@ -151,8 +151,9 @@ Not run or not met
 
 - The rebuilt layout (full-2) has not had a whole sign-off run. Beyond the
   four checks above it ran only slack, clocks and goals with ``--only``.
-- Sign-off reports no toggle coverage for this design, and none was measured
-  by our own scripts.
+- Sign-off reports no toggle coverage for hand-written Verilog. Our own count
+  (``make coverage-toggle``, added after this run) gives 98.30% of the RTL's
+  toggle points over the twelve testbench runs.
 - The sign-off DRC ran on 126 of 630 windows, as it does by default.
 - The macros are black boxes in LVS and have typical-only timing views.
 - The ``clk`` insertion target is missed, and the skew target is met only by
