@@ -77,4 +77,4 @@ signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS)
 
 signoff: gds
-	bash scripts/run_steps.sh --keep-going signoff-run check-floorplan $(ROUTED_CHECKS)
+	bash scripts/run_steps.sh --keep-going signoff-run check-floorplan coverage-toggle $(ROUTED_CHECKS)
