@@ -105,7 +105,9 @@ record
   which has not been made since, so the check stays on the pending list.
 
 On the rebuilt layout, ``signoff run --only`` passed structure (7 of 7),
-crossings (4 of 4), electrical (13 of 13) and gatesim (24 of 24).
+crossings (4 of 4), electrical (13 of 13), gatesim (24 of 24) and slack (36
+of 36, with +32.5 ps setup at SS and +4.4 ps hold at FF, both read from its
+reports).
 
 Own checks
 ----------
@@ -149,8 +151,9 @@ rose to +51.4 ps. Neither target was met, so the change was not kept.
 Not run or not met
 ------------------
 
-- The rebuilt layout (full-2) has not had a whole sign-off run. Beyond the
-  four checks above it ran only slack, clocks and goals with ``--only``.
+- The rebuilt layout (full-2) has not had a whole sign-off run, only the
+  five checks above with ``--only``. A run of clocks and goals on it was
+  started after them and had not ended when this record was written.
 - Sign-off reports no toggle coverage for hand-written Verilog. Our own count
   (``make coverage-toggle``, added after this run) gives 98.30% of the RTL's
   toggle points over the twelve testbench runs.
