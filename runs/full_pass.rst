@@ -105,9 +105,9 @@ record
   which has not been made since, so the check stays on the pending list.
 
 On the rebuilt layout, ``signoff run --only`` passed structure (7 of 7),
-crossings (4 of 4), electrical (13 of 13), gatesim (24 of 24) and slack (36
-of 36, with +32.5 ps setup at SS and +4.4 ps hold at FF, both read from its
-reports).
+crossings (4 of 4), electrical (13 of 13), gatesim (24 of 24), slack (36 of
+36, with +32.5 ps setup at SS and +4.4 ps hold at FF) and clocks (13 of 13,
+316.4 ps mean arrival of ``clk`` at SS, 87.4 ps skew, 65.3 ps port skew).
 
 Own checks
 ----------
@@ -151,9 +151,12 @@ rose to +51.4 ps. Neither target was met, so the change was not kept.
 Not run or not met
 ------------------
 
-- The rebuilt layout (full-2) has not had a whole sign-off run, only the
-  five checks above with ``--only``. A run of clocks and goals on it was
-  started after them and had not ended when this record was written.
+- The rebuilt layout (full-2) has not had a whole sign-off run, only the six
+  checks above with ``--only``.
+- The goals, among them the two that hold the fixed outline, were added after
+  the whole run. A goals check run with ``--only`` errs because the checks
+  that measure its figures did not run, so sign-off has not judged them yet;
+  the floorplan check reads the outline as 349.87 x 177.12 um.
 - Sign-off reports no toggle coverage for hand-written Verilog. Our own count
   (``make coverage-toggle``, added after this run) gives 98.30% of the RTL's
   toggle points over the twelve testbench runs.
