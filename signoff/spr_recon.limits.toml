@@ -104,3 +104,15 @@ min = 16.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 62% starting utilization, about 2:1, long side west to east
+[[goal]]
+figure = "die_area_um2"
+min = 61960
+max = 61970
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
