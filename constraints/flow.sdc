@@ -12,3 +12,11 @@ unset_case_analysis [get_ports scan_en]
 # no input delay, which is still stricter than the 7 ns that shift mode allows
 # and stops repair from spending buffers on a path that never runs at speed.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
+
+# In shift mode one scan clock feeds both trees, and the AXI outputs are held
+# against the mean arrival of the core registers, which comes about 60 ps
+# after the AXI tree's. Once the trees are built, their hold is repaired
+# against that reference too.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_output_delay {*}$core -min 0 -add_delay $axi_out
+}
