@@ -4,7 +4,7 @@ BUILD ?= build
 SIM_DIR := $(BUILD)/sim
 SIM_RTL := $(shell sed -e 's/[#].*//' -e 's://.*::' rtl/files.f 2>/dev/null)
 SIM_MODELS := $(wildcard models/*.v)
-SIM_BENCH := tb/spr_model.sv tb/spr_tb.sv
+SIM_BENCH := tb/spr_model.sv tb/spr_tb.sv tb/spr_bounds.sv
 SIM_BINARY := $(SIM_DIR)/obj/Vspr_tb
 SIM_PERIOD_NS ?= 0.952
 
