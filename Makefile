@@ -11,26 +11,31 @@ SIGNOFF_JOBS ?= 8
 all: place
 
 help:
-	@echo "make sim | synth | floorplan | place | cts | route | gds | check-floorplan | signoff-function | signoff-early | ci | signoff"
+	@echo "make sim | synth | floorplan | place | cts | route | gds | check-floorplan | signoff-function | signoff-early | ci | signoff | handoff | integration"
 
 include tools/synth.mk
 include tools/sim.mk
 include tools/pnr.mk
 include tools/route.mk
 include tools/gatesim.mk
+include tools/gate.mk
+include tools/handoff.mk
+include tools/integration.mk
 include checks.mk
+include tb/bounds.mk
 
 # Sign-off groups that need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Own checks of the routed level, and the runs that must see each of them fail
-ROUTED_CHECKS := equiv-final gatesim-scan gatesim-reset gatesim-reset-core check-routed check-clocks-listed
-FAIL_CHECKS := coverage-toggle-fails check-floorplan-fails equiv-final-fails gatesim-scan-fails gatesim-reset-fails check-fails-parallel
+ROUTED_CHECKS := equiv-final route-gate gatesim-scan gatesim-reset gatesim-reset-core check-routed check-clocks-listed
+FAIL_CHECKS := coverage-toggle-fails check-floorplan-fails equiv-final-fails gatesim-scan-fails gatesim-reset-fails \
+  bench-bounds-fails route-gate-fails check-fails-parallel
 
 # Toggle coverage of the RTL over every testbench run. The simulator of the
 # other targets builds no coverage counts, so Verilator builds this one.
@@ -63,18 +68,24 @@ coverage-toggle-fails: scripts/toggle_coverage.py
 check-fails-parallel:
 	$(MAKE) --no-print-directory -j 3 check-fails
 
-# What CI runs on every landing, in order, with a tally at the end
-CI_STEPS ?= signoff-function coverage-toggle place signoff-early check-floorplan gds $(ROUTED_CHECKS) $(FAIL_CHECKS)
+# What CI runs on every landing: the sign-off groups that need only the
+# sources, side by side with the layout through detailed routing and the
+# checks on it. Each lane stops at its first failure.
+CI_FUNCTION_STEPS ?= signoff-function
+CI_LAYOUT_STEPS ?= place signoff-early check-floorplan route route-gate equiv-final
 
 ci:
-	bash scripts/run_steps.sh $(CI_STEPS)
+	bash scripts/run_steps.sh --lanes "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
 
-# The whole sign-off, from a clean checkout to GDS, then the own checks. A
-# whole run needs more memory than the function group, so it takes fewer jobs.
+# The whole sign-off, from a clean checkout to GDS, then the own checks and
+# the planted faults that each of them must catch. A whole run needs more
+# memory than the function group, so it takes fewer jobs. SIGNOFF_RECORD=1
+# has the run write its figures to runs/signoff.csv; it checks the same.
 SIGNOFF_FULL_JOBS ?= 3
+SIGNOFF_RECORD ?=
 
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(if $(SIGNOFF_RECORD),--record)
 
 signoff: gds
-	bash scripts/run_steps.sh --keep-going signoff-run check-floorplan coverage-toggle $(ROUTED_CHECKS)
+	bash scripts/run_steps.sh --keep-going signoff-run check-floorplan coverage-toggle $(ROUTED_CHECKS) $(FAIL_CHECKS)
