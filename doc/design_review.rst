@@ -131,3 +131,49 @@ the implementation run that covers it.
        continued below the CU for chroma. The unit consumes them all and
        drops the string.
      - ``errors``: past-CU string, then valid strings checked
+
+Closure review
+--------------
+
+A reading of the first full pass, from what had landed, added four more
+cases. Nothing was run for the review itself; the last column names what
+covers each case now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 40 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. The RTL reads past the end of the merge history and the literal
+       window, and equivalence takes the x of such a read as a don't-care,
+       so it proves nothing at those reads.
+     - medium
+     - The RTL stays frozen. A testbench checker, bound into every run,
+       fails when a read past the end of an array can reach a register, the
+       store or a port.
+     - ``tb/spr_bounds.sv`` in all twelve runs; ``make bench-bounds-fails``
+   * - R2. The RTL freeze section made every later RTL change an ECO patch,
+       where a change only needs a reason from a report, a review or a
+       failing test.
+     - low
+     - The section now asks for that reason, and keeps the ECO form for a
+       change that is asked for as an ECO.
+     - ``doc/spec.rst``, RTL freeze
+   * - R3. A core reset alone, from power-up with a slave that has never
+       been reset, leaves ``cmd_ready`` unknown.
+     - medium
+     - Kept as a listed miss. The interface's reset table gives the
+       power-up order (the AXI reset before or with the first core reset
+       release), and the integration notes repeat it.
+     - ``make gatesim-reset`` (power-up order passes),
+       ``make gatesim-reset-core`` (listed miss)
+   * - R4. The routed hold margin at FF is a few ps against 8 ps of hold
+       uncertainty, with about 50 ps of hold needed at each store macro
+       input.
+     - low
+     - The worst ten hold paths at FF are listed by class in the closure
+       record, from the sign-off run.
+     - ``runs/closure.rst``, hold at FF

@@ -407,6 +407,24 @@ The two resets are independent once both have been applied. Each is
 synchronous and active low, and its effect is staged so that no port takes a
 transfer while the logic behind it is in reset.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Clears
+     - Power-up order
+   * - ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - the AXI4-Lite slave and its request toggles
+     - asserted for at least two ``s_axi_aclk`` edges before, or while,
+       ``rst_n`` is released for the first time
+   * - ``rst_n``
+     - ``clk``
+     - the core domain (all but the sample store)
+     - released for the first time only after ``s_axi_aresetn`` has been
+       asserted as above; the release order of the two is then free
+
 At power-up ``s_axi_aresetn`` must be asserted for at least two
 ``s_axi_aclk`` edges before, or while, ``rst_n`` is released for the first
 time. The registers take requests from the slave by a toggle, and a slave

@@ -374,10 +374,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 73b19ac, the last change to ``rtl/``, after the
-first full pass from RTL to GDS called for no further change. From here on a
-change to the RTL is an ECO: the frozen RTL and scripts stay as they are, and
-the change is a patch applied to a copy, with its own sign-off configuration.
-The outline below was fixed at the same point.
+first full pass from RTL to GDS called for no further change. A later change
+to the RTL needs a reason from a report, a review finding or a failing test,
+and goes in as an ordinary commit that names that reason. Only a change that
+is asked for as an ECO takes the ECO form: the frozen RTL and scripts stay as
+they are, so that make still rebuilds the frozen database, and the change is
+a patch applied to a copy, with a script on that database and a sign-off
+configuration of its own. The outline below was fixed at the same point.
 
 Floorplan
 ---------
