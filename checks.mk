@@ -30,7 +30,7 @@ check-clocks: $(CHECK_FINAL_DEF)
 # Listed misses of the tree check: the check runs, and this passes while no
 # item outside the list fails. A listed target that is met is reported, so
 # that the list can shrink.
-CHECK_CLOCKS_MISSES := clk_insertion clk_skew
+CHECK_CLOCKS_MISSES := $(shell sed -n 's/^check-clocks\.\([a-z_]*\) .*/\1/p' signoff/pending)
 
 check-clocks-listed: check-clocks-log
 	@grep -q '^check_clocks: ' $(CHECK_DIR)/clocks.log || { echo "check-clocks-listed: the check did not finish"; exit 1; }; \
