@@ -34,8 +34,8 @@ pnr-place: place check-floorplan
 define pnr_stage
 $(PNR_DIR)/$(1).sum: $(2) $(3) $(PNR_COMMON) pnr-force
 	@mkdir -p $(PNR_DIR)/logs
-	@{ echo '$(PNR_RUN) $(2)'; sha256sum $(2) $(3) $(PNR_COMMON); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { echo '$(PNR_RUN) $(2)'; sha256sum $(2) $(3) $(PNR_COMMON); } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
 	@echo "layout stage $(1)"

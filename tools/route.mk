@@ -30,8 +30,8 @@ $(FINAL_DEF): $(PNR_DIR)/final.odb
 define route_step
 $(PNR_DIR)/$(1).sum: $(3) pnr-force
 	@mkdir -p $(PNR_DIR)/logs
-	@{ echo '$(2)'; sha256sum $(3); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { echo '$(2)'; sha256sum $(3); } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(4): $(PNR_DIR)/$(1).sum
 	@echo "layout step $(1)"
