@@ -35,7 +35,7 @@ signoff-early: $(PLACED_DEF)
 # Own checks of the routed level, and the runs that must see each of them fail
 ROUTED_CHECKS := equiv-final route-gate gatesim-scan gatesim-reset gatesim-reset-core check-routed check-clocks-listed
 FAIL_CHECKS := coverage-toggle-fails check-floorplan-fails equiv-final-fails gatesim-scan-fails gatesim-reset-fails \
-  bench-bounds-fails route-gate-fails check-fails-parallel
+  bench-bounds-fails route-gate-fails check-fails
 
 # Toggle coverage of the RTL over every testbench run. The simulator of the
 # other targets builds no coverage counts, so Verilator builds this one.
@@ -77,10 +77,11 @@ CI_LAYOUT_STEPS ?= place signoff-early check-floorplan route route-gate equiv-fi
 ci:
 	bash scripts/run_steps.sh --lanes "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
 
-# The whole sign-off, from a clean checkout to GDS, then the own checks and
-# the planted faults that each of them must catch. A whole run needs more
-# memory than the function group, so it takes fewer jobs. SIGNOFF_RECORD=1
-# has the run write its figures to runs/signoff.csv; it checks the same.
+# The whole sign-off, from a clean checkout to GDS, then the command beside
+# the own checks and the planted faults that each of them must catch, one at
+# a time. A whole run needs more memory than the function group, so it takes
+# fewer jobs. SIGNOFF_RECORD=1 has the run write its figures to
+# runs/signoff.csv; it checks the same.
 SIGNOFF_FULL_JOBS ?= 3
 SIGNOFF_RECORD ?=
 
@@ -88,4 +89,5 @@ signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(if $(SIGNOFF_RECORD),--record)
 
 signoff: gds
-	bash scripts/run_steps.sh --keep-going signoff-run check-floorplan coverage-toggle $(ROUTED_CHECKS) $(FAIL_CHECKS)
+	bash scripts/run_steps.sh --keep-going --lanes signoff-run \
+	  "check-floorplan coverage-toggle $(ROUTED_CHECKS) $(FAIL_CHECKS)"
