@@ -417,15 +417,14 @@ nearest register leaf, so that the macros are balanced with the registers.
 The plan's targets are 300 ps of insertion and 40 ps of skew at the slow
 corner, which ``make check-clocks`` measures on the routed, extracted layout
 from the clock port to every register and macro clock pin, without OCV. On
-the routed layout of the first full pass (runs record "First full pass")
-``axi_clk`` meets both (250.8 ps latest arrival, 1.1 ps skew), while ``clk``
-misses both, with arrivals of 281.6 to 335.5 ps (301.9 ps mean) and 53.8 ps
-of skew. The tree's own estimate after it was built was 299.5 to 327.1 ps
-with 27.6 ps of skew, so about half of the routed skew comes from the routed
-clock wires. Both misses are listed, CI fails if any other item of the check
-fails, and a listed target that is met is reported. With port buffers the
-same netlist routes to 39.7 ps of skew and a latest arrival of 342.2 ps, so
-the skew miss is marginal and the insertion miss is not.
+the final routed layout (runs record "Clock tree closure", run final)
+``axi_clk`` meets both (261.1 ps latest arrival, 1.5 ps skew), and ``clk``
+meets the skew target with 36.8 ps but misses the insertion target, with
+arrivals of 303.1 to 339.9 ps (320.8 ps mean). The tree is 8 to 9 buffers
+deep for 28,700 registers and 18 macro pins, and every branch is padded to
+the clock gates' branches, whose registers spread over much of the die.
+Three more attempts at a shallower tree are in that record. The miss is
+listed, and the check fails on any other item.
 
 Timing budget
 -------------

@@ -139,3 +139,63 @@ utilization of the core.
      - 0 router
      - 42,126 um2, 71%
      - ``full_pass.rst``
+   * - c64
+     - 124,747
+     - clock tree
+     - +14.6
+     - 0
+     - +9.9
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - h16, hclone
+     - 124,747
+     - clock tree
+     - -199.7
+     - -29,447
+     - -210.4
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - split60
+     - 124,747
+     - clock tree, repair stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - clone
+     - 124,747
+     - routed
+     - +38.5
+     - 0
+     - +8.1
+     - none
+     - 0 router
+     - 42,343 um2, 71%
+     - ``clock_tree.rst``
+   * - clone15, clonerep
+     - 124,747
+     - clock tree; routed tree repair, stopped
+     -
+     -
+     - -3.4
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - b3
+     - 124,747
+     - routed, GDS
+     - +34.7
+     - 0
+     - +4.4
+     - none
+     - 0 router
+     - 42,331 um2, 71%
+     - ``clock_tree.rst``
