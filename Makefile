@@ -6,7 +6,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci coverage-toggle coverage-toggle-fails check-fails-parallel signoff signoff-run signoff-function signoff-early check-floorplan help
+.PHONY: all ci handoff-fails coverage-toggle coverage-toggle-fails check-fails-parallel signoff signoff-run signoff-function signoff-early check-floorplan help
 
 all: place
 
@@ -36,6 +36,9 @@ signoff-early: $(PLACED_DEF)
 ROUTED_CHECKS := equiv-final route-gate gatesim-scan gatesim-reset gatesim-reset-core check-routed check-clocks-listed
 FAIL_CHECKS := coverage-toggle-fails check-floorplan-fails equiv-final-fails gatesim-scan-fails gatesim-reset-fails \
   bench-bounds-fails route-gate-fails check-fails
+
+# The hand-off views' checks must each fail on a planted fault
+handoff-fails: handoff-model-fails handoff-abstract-fails pin-orders-fails clock-corners-fails phase-window-fails
 
 # Toggle coverage of the RTL over every testbench run. The simulator of the
 # other targets builds no coverage counts, so Verilator builds this one.
