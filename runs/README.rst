@@ -199,3 +199,13 @@ utilization of the core.
      - 0 router
      - 42,331 um2, 71%
      - ``clock_tree.rst``
+   * - final
+     - 124,747
+     - routed, GDS, whole sign-off (PASS)
+     - +25.0
+     - 0
+     - +8.3
+     - none
+     - 0 router
+     - 42,143 um2, 71%
+     - ``closure.rst``
