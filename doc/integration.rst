@@ -1,0 +1,197 @@
+Integration notes
+=================
+
+``spr_recon`` is one flat hardened block. It sits between the entropy
+decoder on its west edge and the loop filter on its east edge, and the chip
+reaches its registers over AXI4-Lite on the north edge. These notes give
+what the chip needs to place it, clock it, reset it, power it and test it.
+Ports, formats and the register map are specified in ``doc/interface.rst``.
+The figures come from the routed layout of run final (commit a24b7d3),
+built by ``make signoff`` and ``make handoff`` from a clean checkout.
+
+Views
+-----
+
+``make handoff`` builds the views into ``build/handoff`` after
+``make signoff``, with a manifest of sizes and checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - ``spr_recon.gds``, merged with the cells and macros as sign-off checks
+       it
+   * - Abstract
+     - ``spr_recon.lef``: outline, signal pins as in the routed DEF, supply
+       pins on M8 and M9, obstructions on M1 to M7
+   * - Netlist
+     - ``spr_recon.v`` (the one that is proved equal to the RTL) and
+       ``spr_recon.pg.v`` with supply pins, both without filler and tap cells
+   * - Timing models
+     - ``spr_recon_ss.lib``, ``_tt.lib``, ``_ff.lib``, functional mode, from
+       the routed and extracted layout
+   * - Parasitics
+     - ``spr_recon_ss.spef``, ``_tt.spef``, ``_ff.spef`` (one extraction deck
+       serves every corner, so the three are the same)
+   * - Constraints
+     - ``spr_recon_func_*.sdc`` and ``spr_recon_shift_*.sdc`` for each corner,
+       standing alone, with the port budgets' clock references as numbers
+
+The timing model's port slacks agree with flat timing of the routed netlist
+within 3.2 ps at SS and 2.7 ps at FF (``make handoff``, 5 ps
+allowed). The stand-alone SDC counts the port budgets from the mean clock
+arrival at each corner, while sign-off's constraints take the reference
+register's early or late arrival, so port slacks under the two differ by up
+to 23 ps. For sign-off exact budgets, time the block with
+``constraints/func.sdc``.
+
+Outline and pins
+----------------
+
+The die is 349.866 x 177.120 um (61,968 um2), with the core 2.16 um inside
+it on every side. The twelve store macros stand along the south edge, and
+the south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signals
+     - Layers
+   * - West
+     - commands and literals from the entropy decoder (``cmd_*``, ``lit_*``)
+     - M4 and M6
+   * - East
+     - luma and chroma groups to the loop filter (``luma_*``, ``chroma_*``)
+     - M4 and M6
+   * - North
+     - AXI4-Lite, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5 and M7
+
+The pin orders are in ``doc/integration_pins.rst``, generated from the
+routed DEF by ``scripts/pin_orders.py`` (``make pin-orders``). They are the
+orders that the abstract carries. The west and east orders still have to be
+agreed with the owners of the entropy decoder and the loop filter.
+
+Clocks
+------
+
+``clk`` runs at 1.05 GHz (952 ps). ``s_axi_aclk`` is ``clk`` divided by two
+outside the block, with rising edges aligned at the block's pins, and the
+constraints time every path between the two over one core period. The chip
+must keep the two pins in phase within the window below, which is the phase
+error that the timed crossings allow at our pins, found from the crossing
+paths' slack and confirmed by timing with the offset applied
+(``make phase-window``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``s_axi_aclk`` late by at most
+     - ``s_axi_aclk`` early by at most
+   * - SS
+     - 21.7 ps (114.6 ps between registers)
+     - 106.5 ps
+   * - FF
+     - 6.7 ps (51.5 ps between registers)
+     - 35.4 ps
+
+The late limit is set by the hold of ``scan_in[15]``, which is budgeted on
+``clk`` and captured by the first register of the AXI scan chain. Functional
+mode holds ``scan_en`` low, but the check at that register's scan input
+remains timed. Between registers alone the window is the one in brackets.
+
+The chip's tree must balance the block's insertion delay, from each clock
+pin to the register clock pins (propagated clocks, no derates, routed and
+extracted, ``make clock-corners``). The 18 macro clock pins of ``clk`` fall
+inside the registers' range at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min / mean / max (ps)
+     - ``s_axi_aclk`` min / mean / max (ps)
+   * - SS
+     - 303.1 / 320.7 / 339.9
+     - 259.7 / 260.5 / 261.2
+   * - TT
+     - 226.4 / 239.4 / 255.2
+     - 194.5 / 195.4 / 196.0
+   * - FF
+     - 182.7 / 193.8 / 207.7
+     - 158.0 / 158.9 / 159.6
+
+The port budgets of ``constraints/func.sdc`` count from the mean arrival at
+the registers, so a chip tree that ends at a neighbour's register at the
+same time as our mean arrival sees the budgets as written.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI slave. Both
+are synchronous and active low, and each may be asserted alone at any time
+once both have been applied. What each does, cycle by cycle, is in the
+interface's reset section. At power-up ``s_axi_aresetn`` must be asserted
+for at least two ``s_axi_aclk`` edges before, or while, ``rst_n`` is first
+released. A slave that has never been reset can hold a random request, which
+the core would apply after its own reset, so a core reset alone from power-up
+can leave ``cmd_ready`` unknown (``make gatesim-reset-core``, a listed miss).
+
+East buses and latency
+----------------------
+
+Both east buses follow the valid/ready rule, and the unit never makes
+``luma_valid`` or ``chroma_valid`` wait for a ready. Neither east ready may
+wait for data on the other east bus or on the west side: the literal stream
+carries all luma words of a string before its chroma words, so a loop filter
+that held ``luma_ready`` until chroma arrived would stall the unit.
+
+A string's first luma group leaves the east edge no more than 14 core cycles
+after its command is accepted, when it is not queued behind an earlier
+string, both readies stay high and it meets no overlap stall. The loop
+filter's sideband is matched to those 14 cycles. The testbench measured
+13 cycles at most over all its runs.
+
+Registers
+---------
+
+The register map and the access rules are in the interface's register
+section. The slave takes whole 32-bit words, ignores address bits 1:0, and
+answers every access with OKAY.
+
+Scan
+----
+
+There are 16 chains: 15 on ``clk`` of 1,909 or 1,910 registers each, and one
+on ``s_axi_aclk`` of 90. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]``
+ends it. The flops have only an inverted output, so a chain may invert: the
+polarity of each chain is traced from the routed netlist by
+``scripts/scan_chains.py``. In shift mode the tester drives the scan clock
+into both ``clk`` and ``s_axi_aclk``, and every port is timed within 3 ns of
+it (``constraints/shift.sdc``). While ``scan_en`` is high the clock gates
+pass the clock and the macros' chip enables are held off.
+
+Power
+-----
+
+The block draws 141.3 mW on the testbench's workload at the typical corner,
+2.0 mW of it leakage (sign-off ``power``). Its static drop at its own pins is
+1.04% of the rail (7.3 mV on VDD, sign-off ``ir``, fed over its M9 pins), so
+the chip's grid may drop at most 1.96% of the rail up to those pins, since
+the two drops add up to the 3% of a rail.
+
+The block's grid has rails on M1 and M2, straps on M5, and a mesh on M8 and
+M9. The M9 straps are the supply pins (VDD and VSS alternate), and the chip's
+grid connects to them from above. The abstract also carries the M8 straps.
+
+Estimates
+---------
+
+The store macros and regfiles have typical-only timing and power views, so
+every path through them is timed with twice the standard derate, and every
+power and IR figure is an estimate. The IR drop is static, on the workload's
+activity from a simulation without cell delays.
