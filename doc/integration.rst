@@ -41,7 +41,7 @@ Views
 
 The timing model's port slacks agree with flat timing of the routed netlist
 within 3.2 ps at SS and 2.7 ps at FF (``make handoff``, 5 ps
-allowed). The stand-alone SDC counts the port budgets from the mean clock
+allowed). The TT model is written the same way and is not compared. The stand-alone SDC counts the port budgets from the mean clock
 arrival at each corner, while sign-off's constraints take the reference
 register's early or late arrival, so port slacks under the two differ by up
 to 23 ps. For sign-off exact budgets, time the block with
@@ -195,3 +195,6 @@ The store macros and regfiles have typical-only timing and power views, so
 every path through them is timed with twice the standard derate, and every
 power and IR figure is an estimate. The IR drop is static, on the workload's
 activity from a simulation without cell delays.
+
+The abstract blocks M1 to M7 over the whole die, up to the edge pins, and
+has not yet been through a chip-level router.
