@@ -40,8 +40,10 @@ Views
        standing alone, with the port budgets' clock references as numbers
 
 The timing model's port slacks agree with flat timing of the routed netlist
-within 3.2 ps at SS and 2.7 ps at FF (``make handoff``, 5 ps
-allowed). The TT model is written the same way and is not compared. The stand-alone SDC counts the port budgets from the mean clock
+within 3.2 ps at SS, 2.5 ps at TT and 2.7 ps at FF (``make handoff``, 5 ps
+allowed, 1,366 port slacks a corner). Each corner's model is written in a
+session of its own, with only that corner's libraries loaded, so that the
+fast model does not take the slow clock-to-output. The stand-alone SDC counts the port budgets from the mean clock
 arrival at each corner, while sign-off's constraints take the reference
 register's early or late arrival, so port slacks under the two differ by up
 to 23 ps. For sign-off exact budgets, time the block with
@@ -128,6 +130,15 @@ inside the registers' range at every corner.
 The port budgets of ``constraints/func.sdc`` count from the mean arrival at
 the registers, so a chip tree that ends at a neighbour's register at the
 same time as our mean arrival sees the budgets as written.
+
+Hold inside the block is met with little to spare: the worst hold slack is
++4.0 ps in shift mode and +5.9 ps in functional mode, both at FF, after the
+8 ps hold uncertainty of the constraints, with the clock pins driven by a
+BUFx4 (``clk``) and a BUFx2 (``s_axi_aclk``). A chip tree that brings a
+slower edge to the pins, or flat timing at the chip with its own extraction,
+can read these paths a few ps worse. The block has not been timed inside a
+chip. Hold inside the block that flat chip timing finds missed is mended by
+a hold ECO on the block's routed database, with new views.
 
 Resets
 ------
