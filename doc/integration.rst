@@ -8,6 +8,9 @@ what the chip needs to place it, clock it, reset it, power it and test it.
 Ports, formats and the register map are specified in ``doc/interface.rst``.
 The figures come from the routed layout of run final (commit a24b7d3),
 built by ``make signoff`` and ``make handoff`` from a clean checkout.
+Release 1.0 (commit 21127a8, run release) has the same layout: its views
+were built again from a clean checkout of it, and the pin tables, the model
+checks, the insertion figures and the phase window came out the same.
 
 Views
 -----

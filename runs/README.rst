@@ -209,3 +209,14 @@ utilization of the core.
      - 0 router
      - 42,143 um2, 71%
      - ``closure.rst``
+   * - release
+     - 124,747
+     - routed, GDS, whole sign-off with ``--release`` (PASS); layout as
+       final
+     - +25.0
+     - 0
+     - +8.3
+     - none
+     - 0 router
+     - 42,143 um2, 71%
+     - ``release.rst``

@@ -319,4 +319,5 @@ Open
   not in sign-off's bench, whose design check refuses a ``bind`` in the
   bench files.
 - DRC ran on 126 of the die's 630 windows, as sign-off draws them.
-- ``signoff run --release`` has not been run on this layout.
+- ``signoff run --release`` has since passed on the same layout (record
+  "Release run").
