@@ -3,6 +3,8 @@
 
 BUILD ?= build
 PNR_DIR ?= $(BUILD)/pnr
+# The routed layout under judgement: release 1.1's ECO layout by default
+LAYOUT_DIR ?= $(PNR_DIR)
 GATE_DIR ?= $(BUILD)/gate
 GATE_CPUS ?= 0-7
 GATE_THREADS ?= 4
@@ -11,7 +13,7 @@ PYTHON_EXE ?= python3
 GATE_PENDING ?= signoff/pending
 GATE_FAULTS := $(GATE_DIR)/faults
 
-GATE_RUN := PNR_DIR=$(PNR_DIR) PNR_LIBSET=$(LIBSET) PNR_GATE_PENDING=$(GATE_PENDING) \
+GATE_RUN := PNR_DIR=$(LAYOUT_DIR) PNR_LIBSET=$(LIBSET) PNR_GATE_PENDING=$(GATE_PENDING) \
   taskset -c $(GATE_CPUS) laypnr -exit -no_splash -threads $(GATE_THREADS) flow/check_route_gate.tcl
 GATE_LINES := grep -E '^(ok|FAIL|listed|route_gate)|^\[ERROR|^Error'
 
@@ -19,7 +21,7 @@ GATE_LINES := grep -E '^(ok|FAIL|listed|route_gate)|^\[ERROR|^Error'
 
 # A run passes only with exit 0 and its own summary of no failure, so that a
 # crash or a script stopped half way fails too.
-route-gate: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/check_route_gate.tcl
+route-gate: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/check_route_gate.tcl
 	@mkdir -p $(GATE_DIR)
 	@log=$(GATE_DIR)/route_gate.log; \
 	  $(GATE_RUN) > $$log 2>&1; status=$$?; \
@@ -32,7 +34,7 @@ route-gate: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/check_route_gate.tcl
 # pattern of the items that must fail. The gate must exit non-zero, finish
 # with its summary, fail the planted item and no other.
 define gate_fail
-route-gate-fail-$(1): $(3) $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef scripts/plant_route_fault.py flow/check_route_gate.tcl
+route-gate-fail-$(1): $(3) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef scripts/plant_route_fault.py flow/check_route_gate.tcl
 	@mkdir -p $(GATE_FAULTS)/$(1)
 	@log=$(GATE_FAULTS)/$(1)/gate.log; copy=$(GATE_FAULTS)/$(1)/$(notdir $(3)); \
 	  $(PYTHON_EXE) scripts/plant_route_fault.py $(2) $(3) $$$$copy \
@@ -53,12 +55,12 @@ route-gate-fail-$(1): $(3) $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef scripts/pl
 endef
 
 $(eval $(call gate_fail,period,period,constraints/func.sdc,PNR_GATE_FUNC_SDC,func_(ss|ff)_setup))
-$(eval $(call gate_fail,unrouted,unrouted,$(PNR_DIR)/final.def,PNR_GATE_DEF,routed_nets))
-$(eval $(call gate_fail,supply,supply,$(PNR_DIR)/final.def,PNR_GATE_DEF,supply_pins))
-$(eval $(call gate_fail,overlap,overlap,$(PNR_DIR)/final.def,PNR_GATE_DEF,placement))
+$(eval $(call gate_fail,unrouted,unrouted,$(LAYOUT_DIR)/final.def,PNR_GATE_DEF,routed_nets))
+$(eval $(call gate_fail,supply,supply,$(LAYOUT_DIR)/final.def,PNR_GATE_DEF,supply_pins))
+$(eval $(call gate_fail,overlap,overlap,$(LAYOUT_DIR)/final.def,PNR_GATE_DEF,placement))
 $(eval $(call gate_fail,unconstrained,unconstrained,constraints/func.sdc,PNR_GATE_FUNC_SDC,func_unconstrained))
 $(eval $(call gate_fail,sdc-port,sdc_port,constraints/func.sdc,PNR_GATE_FUNC_SDC,func_sdc))
-$(eval $(call gate_fail,drc,drc_report,$(PNR_DIR)/reports,PNR_GATE_REPORTS,router_drc))
+$(eval $(call gate_fail,drc,drc_report,$(LAYOUT_DIR)/reports,PNR_GATE_REPORTS,router_drc))
 
 GATE_FAIL_TESTS := period unrouted supply overlap unconstrained sdc-port drc
 .PHONY: $(addprefix route-gate-fail-,$(GATE_FAIL_TESTS))

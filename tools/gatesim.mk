@@ -4,7 +4,8 @@ BUILD ?= build
 PNR_DIR ?= $(BUILD)/pnr
 PYTHON_EXE ?= python3
 GATESIM_DIR := $(BUILD)/gatesim
-GATESIM_NETLIST := $(PNR_DIR)/final.v
+LAYOUT_DIR ?= $(PNR_DIR)
+GATESIM_NETLIST := $(LAYOUT_DIR)/final.v
 GATESIM_SEED ?= 1
 GATESIM_CPUS ?= 0-7
 

@@ -20,14 +20,15 @@ HANDOFF_TOLERANCE ?= 5
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_CHECK_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_ODB := $(PNR_DIR)/$(HANDOFF_SOURCE).odb
-HANDOFF_SPEF := $(PNR_DIR)/$(HANDOFF_SOURCE).spef
-HANDOFF_DEF := $(PNR_DIR)/$(HANDOFF_SOURCE).def
-# The merge writes final.gds alone, so an ECO source stops here until it has its own.
-HANDOFF_GDS := $(PNR_DIR)/$(HANDOFF_SOURCE).gds
+LAYOUT_DIR ?= $(PNR_DIR)
+HANDOFF_ODB := $(LAYOUT_DIR)/$(HANDOFF_SOURCE).odb
+HANDOFF_SPEF := $(LAYOUT_DIR)/$(HANDOFF_SOURCE).spef
+HANDOFF_DEF := $(LAYOUT_DIR)/$(HANDOFF_SOURCE).def
+# The routed layout under judgement (LAYOUT_DIR): each layout has its own final.gds.
+HANDOFF_GDS := $(LAYOUT_DIR)/$(HANDOFF_SOURCE).gds
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
-HANDOFF_ENV := PNR_DIR=$(PNR_DIR) PNR_LIBSET=$(LIBSET) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+HANDOFF_ENV := PNR_DIR=$(LAYOUT_DIR) PNR_LIBSET=$(LIBSET) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
   HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_SPEF=$(HANDOFF_SPEF)
 HANDOFF_RUN := taskset -c $(HANDOFF_CPUS) laypnr -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_COMMON := flow/handoff.tcl flow/settings.tcl flow/load.tcl $(HANDOFF_ODB) $(LIBSET)/macros.lib.list

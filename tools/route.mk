@@ -10,19 +10,17 @@ FINAL_DEF := $(PNR_DIR)/final.def
 FINAL_GDS := $(PNR_DIR)/final.gds
 ROUTE_COMMON := flow/corners.tcl $(LIBSET)/ff.lib.list
 
-.PHONY: cts groute route gds eco ir pnr-final
+.PHONY: cts groute route gds ir pnr-final
 
 cts: $(PNR_DIR)/6_cts.odb
 groute: $(PNR_DIR)/7_groute.odb
 route: $(PNR_DIR)/final.odb
 gds: $(FINAL_GDS)
-eco: $(PNR_DIR)/eco.odb
 ir: $(PNR_DIR)/reports/ir.rpt
 pnr-final: gds
 
 $(eval $(call pnr_stage,6_cts,flow/cts.tcl,$(ROUTE_COMMON) $(PNR_DIR)/5_place.odb))
 $(eval $(call pnr_stage,final,flow/route.tcl,$(ROUTE_COMMON) $(PNR_DIR)/6_cts.odb))
-$(eval $(call pnr_stage,eco,flow/eco.tcl,$(ROUTE_COMMON) $(PNR_DIR)/final.odb))
 
 $(FINAL_DEF): $(PNR_DIR)/final.odb
 

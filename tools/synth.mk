@@ -47,7 +47,8 @@ equiv-synth: $(SYNTH_NETLIST)
 # The routed netlist against the RTL. Scan is held off by scan_en = 0, and the
 # scan outputs, which the RTL ties low, leave both designs.
 EQUIV_FINAL_DIR ?= $(BUILD)/equiv-final
-FINAL_NETLIST ?= $(BUILD)/pnr/final.v
+LAYOUT_DIR ?= $(BUILD)/pnr
+FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 
 .PHONY: equiv-final equiv-final-fails
 
