@@ -3,20 +3,28 @@
 SHELL := /bin/bash
 TOP := spr_recon
 BUILD := build
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# The routed layout that the checks, views and sign-off judge. Release 1.1 is
+# the hold ECO on release 1.0's routed layout (eco.mk), in its own folder;
+# LAYOUT_DIR=build/pnr runs the own checks on release 1.0's layout.
+ECO_DIR := $(BUILD)/eco
+LAYOUT_DIR ?= $(ECO_DIR)
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci handoff-fails coverage-toggle coverage-toggle-fails check-fails-parallel signoff signoff-run signoff-function signoff-early check-floorplan help
+.PHONY: all ci layout-gds handoff-fails coverage-toggle coverage-toggle-fails check-fails-parallel signoff signoff-run signoff-function signoff-early check-floorplan help
 
 all: place
 
 help:
-	@echo "make sim | synth | floorplan | place | cts | route | gds | check-floorplan | signoff-function | signoff-early | ci | signoff | handoff | integration"
+	@echo "make sim | synth | floorplan | place | cts | route | gds | eco | eco-gds | eco-targets | check-floorplan | signoff-function | signoff-early | ci | signoff | handoff | integration"
 
 include tools/synth.mk
 include tools/sim.mk
 include tools/pnr.mk
 include tools/route.mk
+include eco.mk
+include tools/eco.mk
 include tools/gatesim.mk
 include tools/gate.mk
 include tools/handoff.mk
@@ -33,9 +41,18 @@ signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Own checks of the routed level, and the runs that must see each of them fail
-ROUTED_CHECKS := equiv-final route-gate gatesim-scan gatesim-reset gatesim-reset-core check-routed check-clocks-listed
+ROUTED_CHECKS := equiv-final route-gate gatesim-scan gatesim-reset gatesim-reset-core check-routed check-clocks-listed \
+  phase-window
 FAIL_CHECKS := coverage-toggle-fails check-floorplan-fails equiv-final-fails gatesim-scan-fails gatesim-reset-fails \
-  bench-bounds-fails route-gate-fails check-fails
+  bench-bounds-fails route-gate-fails check-fails phase-window-fails
+# The ECO layout is also judged against release 1.1's timing targets
+ifeq ($(LAYOUT_DIR),$(ECO_DIR))
+ROUTED_CHECKS += eco-targets
+FAIL_CHECKS += eco-targets-fails
+endif
+
+# The GDS of the layout under judgement
+layout-gds: $(LAYOUT_DIR)/final.gds
 
 # The hand-off views' checks must each fail on a planted fault
 handoff-fails: handoff-model-fails handoff-abstract-fails pin-orders-fails clock-corners-fails phase-window-fails
@@ -72,10 +89,11 @@ check-fails-parallel:
 	$(MAKE) --no-print-directory -j 3 check-fails
 
 # What CI runs on every landing: the sign-off groups that need only the
-# sources, side by side with the layout through detailed routing and the
-# checks on it. Each lane stops at its first failure.
+# sources, side by side with the layout through detailed routing, release
+# 1.1's hold ECO on it, and the checks on the ECO layout. Each lane stops at
+# its first failure.
 CI_FUNCTION_STEPS ?= signoff-function
-CI_LAYOUT_STEPS ?= place signoff-early check-floorplan route route-gate equiv-final
+CI_LAYOUT_STEPS ?= place signoff-early check-floorplan route eco eco-targets route-gate equiv-final
 
 ci:
 	bash scripts/run_steps.sh --lanes "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
@@ -88,9 +106,9 @@ ci:
 SIGNOFF_FULL_JOBS ?= 3
 SIGNOFF_RECORD ?=
 
-signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff-run: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(if $(SIGNOFF_RECORD),--record)
 
-signoff: gds
+signoff: layout-gds
 	bash scripts/run_steps.sh --keep-going --lanes signoff-run \
 	  "check-floorplan coverage-toggle $(ROUTED_CHECKS) $(FAIL_CHECKS)"

@@ -10,8 +10,10 @@ CHECK_FAULTS := $(CHECK_DIR)/faults
 
 CHECK_FLOORPLAN_DEF := $(PNR_DIR)/1_floorplan.def
 CHECK_PLACED_DEF := $(PNR_DIR)/5_place.def
-CHECK_FINAL_DEF := $(PNR_DIR)/final.def
-CHECK_FINAL_SPEF := $(PNR_DIR)/final.spef
+# The routed layout under judgement (LAYOUT_DIR in the Makefile)
+LAYOUT_DIR ?= $(PNR_DIR)
+CHECK_FINAL_DEF := $(LAYOUT_DIR)/final.def
+CHECK_FINAL_SPEF := $(LAYOUT_DIR)/final.spef
 CHECK_SLVT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 CHECK_RUN := PNR_LIBSET=$(LIBSET) taskset -c $(CHECK_CPUS) openroad -exit -no_splash

@@ -1,4 +1,6 @@
-# Sign-off configuration of spr_recon, the one flat level
+# Sign-off configuration of spr_recon, the one flat level: release 1.1, the hold
+# ECO on release 1.0's routed layout. The synthesized netlist is release 1.0's,
+# so equiv and rtl prove the ECO netlist against it and the RTL.
 include = "signoff/spr_recon.limits.toml"
 design = "design.json"
 patience = 3
@@ -9,8 +11,14 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/spr_recon.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# The ECO adds delay buffers in free sites and reroutes their nets; all else
+# stays as release 1.0 left it (flow/eco.tcl)
+[frozen]
+start = "build/pnr/final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[mode]]
 name = "func"
