@@ -136,8 +136,9 @@ Closure review
 --------------
 
 A reading of the first full pass, from what had landed, added four more
-cases. Nothing was run for the review itself; the last column names what
-covers each case now.
+cases (R1 to R4), and the hold and phase window that release 1.0 leaves
+the chip added three (R5 to R7), which release 1.1 answers. Nothing was
+run for the review itself; the last column names what covers each case now.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +178,29 @@ covers each case now.
      - The worst ten hold paths at FF are listed by class in the closure
        record, from the sign-off run.
      - ``runs/closure.rst``, hold at FF
+   * - R5. The block leaves the chip +4.0 ps (shift) and +5.9 ps (func) of
+       hold at FF, and flat timing inside a chip reads hold 4 to 6 ps worse
+       than the block timed alone, so the chip would see about zero.
+     - medium
+     - Release 1.1 adds delay buffers before every pin under +13 ps at FF
+       in either mode, on the routed 1.0 layout, and the target is +10 ps at
+       SS and FF in both modes.
+     - ``make eco-targets``; sign-off ``slack`` of release 1.1
+       (``runs/eco.rst``)
+   * - R6. The phase window of ``s_axi_aclk`` against ``clk`` was 6.7 ps
+       late at FF, set by the hold of ``scan_in[15]`` into the first
+       register of the AXI scan chain, which a divided clock cannot promise.
+     - medium
+     - The ECO times the crossings with ``s_axi_aclk`` moved 30 ps late
+       and early, and buffers every pin that misses hold there. The target
+       is 30 ps each way at SS and FF.
+     - ``make phase-window``, ``make eco-targets`` (``runs/eco.rst``)
+   * - R7. The layout tool's ECO read hold differently from sign-off (+8.3
+       ps at FF where sign-off read +5.9 and +4.0), so a repair to +10 ps
+       as the flow read it would have landed near +6 ps.
+     - medium
+     - The ECO round extracts and times as sign-off does, one corner and
+       one mode a session, with the platform's via resistances. On release
+       1.0 its 20 worst hold ends at FF in each mode and its worst setup at
+       SS equal sign-off's within 0.01 ps.
+     - ``make eco-agreement`` (``runs/eco.rst``, agreement)

@@ -44,5 +44,10 @@ foreach via {V1 V2 V3 V4 V5 V6} {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file mkdir [file dirname $::env(ECO_SPEF)]
+file delete -force $::env(ECO_SPEF)
 write_spef $::env(ECO_SPEF)
+if {![file exists $::env(ECO_SPEF)] || [file size $::env(ECO_SPEF)] == 0} {
+  stop "no SPEF written to $::env(ECO_SPEF)"
+}
 puts "eco_extract: [file tail $::env(ECO_DEF)] to [file tail $::env(ECO_SPEF)], vias [join $vias { }], [expr {[clock seconds] - $start}] s"
