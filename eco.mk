@@ -91,3 +91,8 @@ views-compare-fails: scripts/compare_views.py
 	  else \
 	    echo "views-compare-fails: the renamed pin was not caught (exit $$status)"; exit 1; \
 	  fi
+
+# Picture of the ECO's buffers over the die (doc/layout_eco.png)
+.PHONY: eco-map
+eco-map: $(ECO_DIR)/final.def scripts/eco_map.py
+	$(PYTHON_EXE) scripts/eco_map.py $(ECO_DIR)/final.def doc/layout_eco.png $(LIBSET)/macros.lef.list
