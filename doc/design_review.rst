@@ -185,8 +185,8 @@ run for the review itself; the last column names what covers each case now.
      - Release 1.1 adds delay buffers before every pin under +13 ps at FF
        in either mode, on the routed 1.0 layout, and the target is +10 ps at
        SS and FF in both modes.
-     - ``make eco-targets``; sign-off ``slack`` of release 1.1
-       (``runs/eco.rst``)
+     - ``make eco-targets`` and sign-off ``slack``, runs eco-1 and
+       eco-record (run record "ECO round 1.1")
    * - R6. The phase window of ``s_axi_aclk`` against ``clk`` was 6.7 ps
        late at FF, set by the hold of ``scan_in[15]`` into the first
        register of the AXI scan chain, which a divided clock cannot promise.
@@ -194,7 +194,8 @@ run for the review itself; the last column names what covers each case now.
      - The ECO times the crossings with ``s_axi_aclk`` moved 30 ps late
        and early, and buffers every pin that misses hold there. The target
        is 30 ps each way at SS and FF.
-     - ``make phase-window``, ``make eco-targets`` (``runs/eco.rst``)
+     - ``make phase-window`` and ``make eco-targets``, runs eco-1 and
+       eco-record (run record "ECO round 1.1")
    * - R7. The layout tool's ECO read hold differently from sign-off (+8.3
        ps at FF where sign-off read +5.9 and +4.0), so a repair to +10 ps
        as the flow read it would have landed near +6 ps.
@@ -203,4 +204,5 @@ run for the review itself; the last column names what covers each case now.
        one mode a session, with the platform's via resistances. On release
        1.0 its 20 worst hold ends at FF in each mode and its worst setup at
        SS equal sign-off's within 0.01 ps.
-     - ``make eco-agreement`` (``runs/eco.rst``, agreement)
+     - ``make eco-agreement`` on runs release and eco-record (run record
+       "ECO round 1.1", Agreement with sign-off)

@@ -6,11 +6,90 @@ decoder on its west edge and the loop filter on its east edge, and the chip
 reaches its registers over AXI4-Lite on the north edge. These notes give
 what the chip needs to place it, clock it, reset it, power it and test it.
 Ports, formats and the register map are specified in ``doc/interface.rst``.
-The figures come from the routed layout of run final (commit a24b7d3),
-built by ``make signoff`` and ``make handoff`` from a clean checkout.
-Release 1.0 (commit 21127a8, run release) has the same layout: its views
-were built again from a clean checkout of it, and the pin tables, the model
-checks, the insertion figures and the phase window came out the same.
+The figures come from the routed layout of release 1.1, which is release
+1.0's layout with a hold ECO. Sign-off's come from run eco-record (run
+record "ECO round 1.1"), built by ``make signoff`` from a clean checkout,
+and the others from ``make handoff`` and ``make integration`` on the same
+layout.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only timing. We put 388 delay buffers (BUFx2) before
+the load pins whose hold was short, in free sites beside them, and routed
+their nets again. The logic, every cell of release 1.0 and its place, the
+clock trees, the pins and the outline are unchanged, as sign-off's frozen
+check confirms against release 1.0's routed DEF. The buffers give the hold
+margin that flat timing inside a chip needs (it has read hold 4 to 6 ps
+worse inside a block than the block timed alone), and widen the window in
+which ``s_axi_aclk`` may arrive against ``clk``.
+
+.. list-table:: Release 1.0 and 1.1, sign-off timing (ps)
+   :header-rows: 1
+
+   * - Item
+     - 1.0
+     - 1.1
+   * - Hold at FF, func / shift
+     - +5.9 / +4.0
+     - +12.5 / +12.5
+   * - Hold at SS, func / shift
+     - +26.0 / +27.9
+     - +29.7 / +29.7
+   * - Worst hold from an input port at FF
+     - +4.0 (``cmd_valid``, shift)
+     - +12.8 (``lit_data[46]``, shift)
+   * - Setup at SS
+     - +35.8
+     - +35.8
+   * - ``s_axi_aclk`` late / early at FF
+     - 9.1 / 30.2
+     - 45.1 / 33.8
+   * - ``s_axi_aclk`` late / early at SS
+     - 26.1 / 96.6
+     - 101.4 / 105.0
+
+The hold figures count after the 8 ps hold uncertainty of the constraints.
+No output port has a hold slack under 40 ps at any corner. Both windows are
+timed on the extraction that sign-off uses (``make phase-window``); the notes
+of release 1.0 gave 6.7 / 35.4 ps at FF on the layout tool's extraction.
+
+The abstract is unchanged, so the block's place, pins and routing at the
+chip stand. The chip must take the new netlists, Liberty models, SPEF and
+GDS, time the block again with them (or flat, with the 1.1 netlist and
+SPEF), and keep the two clock pins within the new window. The views are
+compared with release 1.0's by ``make views-compare``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against 1.0
+   * - Abstract (``spr_recon.lef``)
+     - equal: 724 pins, 793 pin shapes, 7 obstruction shapes
+   * - Netlists
+     - 388 buffers added, every other cell and connection as in 1.0
+   * - Timing models
+     - 4,744 arcs a corner, none added or lost. Against the shipped 1.0
+       models, 2,637 to 2,780 arcs a corner move by more than 1 ps (43 to
+       59% of those by at most 3 ps, 10 to 19% by over 10 ps), because the
+       1.1 models come from the extraction that sign-off uses and their
+       tables' breakpoints moved with it. Against 1.0 models made from that
+       extraction,
+       277 to 288 arcs move: the setup and hold of the buffered inputs
+       (``lit_data``, ``cmd_data``, ``s_axi_awaddr``, ``araddr``, ``wdata``,
+       ``scan_in``), by +19 to +30 ps in setup and -3 to -27 ps in hold at
+       SS (+8 to +14 and -5 to -12 ps at FF), and ``scan_in[15]`` to
+       ``s_axi_aclk`` by up to +88 ps at SS, behind its three buffers
+   * - SPEF, constraints, GDS
+     - new, from the ECO layout; the SPEF from the extraction that sign-off
+       uses
+
+``make views-compare`` writes the full list of differences. The views were
+built by ``make handoff`` in a second build of the same sources, whose
+routed DEF and GDS equal run eco-record's byte for byte, and their model
+checks passed (the ports within 3.3 ps at SS, 2.5 ps at TT and 2.7 ps at
+FF of flat timing) as did the abstract's.
 
 Views
 -----
@@ -43,7 +122,7 @@ Views
        standing alone, with the port budgets' clock references as numbers
 
 The timing model's port slacks agree with flat timing of the routed netlist
-within 3.2 ps at SS, 2.5 ps at TT and 2.7 ps at FF (``make handoff``, 5 ps
+within 3.3 ps at SS, 2.5 ps at TT and 2.7 ps at FF (``make handoff``, 5 ps
 allowed, 1,366 port slacks a corner). Each corner's model is written in a
 session of its own, with only that corner's libraries loaded, so that the
 fast model does not take the slow clock-to-output. The stand-alone SDC counts the port budgets from the mean clock
@@ -98,16 +177,20 @@ paths' slack and confirmed by timing with the offset applied
      - ``s_axi_aclk`` late by at most
      - ``s_axi_aclk`` early by at most
    * - SS
-     - 21.7 ps (114.6 ps between registers)
-     - 106.5 ps
+     - 101.4 ps (117.8 ps between registers)
+     - 105.0 ps
    * - FF
-     - 6.7 ps (51.5 ps between registers)
-     - 35.4 ps
+     - 45.1 ps (54.1 ps between registers)
+     - 33.8 ps
 
-The late limit is set by the hold of ``scan_in[15]``, which is budgeted on
-``clk`` and captured by the first register of the AXI scan chain. Functional
-mode holds ``scan_en`` low, but the check at that register's scan input
-remains timed. Between registers alone the window is the one in brackets.
+At FF the late limit is set by the hold of ``scan_in[15]``, which is
+budgeted on ``clk`` and captured by the first register of the AXI scan
+chain behind three delay buffers, and the early limit by the hold of
+``u_csr`` registers that take the AXI slave's request. Functional mode
+holds ``scan_en`` low, but the check at a scan input remains timed. Between
+registers alone the window is the one in brackets. The window is timed on
+the extraction that sign-off uses. On the same extraction release 1.0 allowed
+9.1 ps late and 30.2 ps early at FF.
 
 The chip's tree must balance the block's insertion delay, from each clock
 pin to the register clock pins (propagated clocks, no derates, routed and
@@ -121,27 +204,30 @@ inside the registers' range at every corner.
      - ``clk`` min / mean / max (ps)
      - ``s_axi_aclk`` min / mean / max (ps)
    * - SS
-     - 303.1 / 320.7 / 339.9
-     - 259.7 / 260.5 / 261.2
+     - 307.5 / 324.4 / 343.9
+     - 259.6 / 260.3 / 261.0
    * - TT
-     - 226.4 / 239.4 / 255.2
-     - 194.5 / 195.4 / 196.0
+     - 230.1 / 242.7 / 258.3
+     - 194.5 / 195.3 / 196.0
    * - FF
-     - 182.7 / 193.8 / 207.7
-     - 158.0 / 158.9 / 159.6
+     - 185.9 / 196.8 / 210.6
+     - 158.1 / 158.9 / 159.6
+
+The clock trees are release 1.0's. These figures are timed on the extraction
+that sign-off uses, which reads the latest ``clk`` arrival at SS 4.0 ps
+later than the layout tool's extraction of release 1.0 (339.9 ps).
 
 The port budgets of ``constraints/func.sdc`` count from the mean arrival at
 the registers, so a chip tree that ends at a neighbour's register at the
 same time as our mean arrival sees the budgets as written.
 
-Hold inside the block is met with little to spare: the worst hold slack is
-+4.0 ps in shift mode and +5.9 ps in functional mode, both at FF, after the
-8 ps hold uncertainty of the constraints, with the clock pins driven by a
-BUFx4 (``clk``) and a BUFx2 (``s_axi_aclk``). A chip tree that brings a
-slower edge to the pins, or flat timing at the chip with its own extraction,
-can read these paths a few ps worse. The block has not been timed inside a
-chip. Hold inside the block that flat chip timing finds missed is mended by
-a hold ECO on the block's routed database, with new views.
+Hold inside the block is at least +12.5 ps at FF and +29.7 ps at SS in both
+modes, after the 8 ps hold uncertainty of the constraints, with the clock
+pins driven by a BUFx4 (``clk``) and a BUFx2 (``s_axi_aclk``). That leaves
+the 4 to 6 ps that flat timing of a chip has read inside a block, with
+margin. The worst hold from an input port is +12.8 ps at FF
+(``lit_data[46]`` in shift mode), counted from the budgets' minimum input
+delay of 0 ps. The block has not been timed inside a chip.
 
 Resets
 ------

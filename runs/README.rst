@@ -220,3 +220,44 @@ utilization of the core.
      - 0 router
      - 42,143 um2, 71%
      - ``release.rst``
+   * - eco-1
+     - 124,747 and 388 delay buffers
+     - hold ECO on release 1.0's routed layout, routed, GDS; slack on
+       sign-off's extraction and timing
+     - +35.8
+     - 0
+     - +12.5
+     - none
+     - 0 router
+     - 42,171 um2, 71%
+     - ``eco.rst``
+   * - eco-record
+     - as eco-1
+     - whole sign-off with ``--record`` (PASS), own checks
+     - +35.8
+     - 0
+     - +12.5
+     - none
+     - 0 router
+     - 42,171 um2, 71%
+     - ``eco.rst``
+   * - eco-release
+     - as eco-1
+     - whole sign-off with ``--release`` (PASS)
+     - +35.8
+     - 0
+     - +12.5
+     - none
+     - 0 router
+     - 42,171 um2, 71%
+     - ``eco.rst``
+   * - eco-drc7
+     - as eco-1
+     - sign-off ``drc`` alone with ``--seed 7`` (PASS)
+     -
+     -
+     -
+     -
+     - 0 on 126 windows
+     -
+     - ``eco.rst``
