@@ -3,7 +3,7 @@
 BUILD ?= build
 PNR_DIR ?= $(BUILD)/pnr
 PYTHON_EXE ?= python3
-GATESIM_DIR := $(BUILD)/gatesim
+GATESIM_DIR ?= $(BUILD)/gatesim
 LAYOUT_DIR ?= $(PNR_DIR)
 GATESIM_NETLIST := $(LAYOUT_DIR)/final.v
 GATESIM_SEED ?= 1
@@ -63,14 +63,20 @@ gatesim-reset: $(GATESIM_NETLIST) $(GATESIM_CELLS) tb/spr_reset_tb.sv
 	exit $$failed
 
 # Listed miss: the core reset alone, with a slave that was never reset, leaves
-# cmd_ready unknown. The run is kept and reported, and fails only if it passes
-# or stops giving its verdict.
+# cmd_ready unknown. The run is kept and reported, and passes only while every
+# error is on cmd_ready and the miss is listed under the layout's own key.
+GATESIM_RESET_CORE_KEY := gatesim-reset-core$(CHECK_KEY_SUFFIX).cmd_ready
+
 gatesim-reset-core: $(GATESIM_NETLIST) $(GATESIM_CELLS) tb/spr_reset_tb.sv
 	@mkdir -p $(GATESIM_DIR); \
 	$(call gatesim_run,reset-core,$(GATESIM_NETLIST),tb/spr_reset_tb.sv,spr_reset_tb,+reset=core); \
 	grep -E '^RESET ERROR' $$log | head -3; \
-	if [ "$$verdict" = "RESET FAIL core" ]; then echo "gatesim-reset-core: listed miss, as recorded"; \
-	else echo "gatesim-reset-core: the verdict changed, update the list of misses"; exit 1; fi
+	others=$$(grep -E '^RESET ERROR' $$log | grep -cv ': cmd_ready is '); \
+	if [ "$$verdict" != "RESET FAIL core" ] || [ "$$others" != 0 ]; then \
+	  echo "gatesim-reset-core: the verdict changed ($${verdict:-none}, $$others errors off cmd_ready), update the list of misses"; exit 1; \
+	elif grep -q '^$(GATESIM_RESET_CORE_KEY) ' signoff/pending; then \
+	  echo "gatesim-reset-core: listed miss $(GATESIM_RESET_CORE_KEY)"; \
+	else echo "gatesim-reset-core: cmd_ready unknown, and $(GATESIM_RESET_CORE_KEY) is not listed"; exit 1; fi
 
 # Planted faults, each of which must fail its run for its own reason
 GATESIM_FAULTS := $(GATESIM_DIR)/faults

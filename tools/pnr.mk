@@ -21,7 +21,7 @@ PNR_ENV := PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_LIBSET=$(LIBSET)
 PNR_RUN := $(PNR_ENV) taskset -c $(PNR_CPUS) laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_COMMON := flow/settings.tcl flow/load.tcl constraints/flow.sdc constraints/func.sdc \
   $(LIBSET)/ss.lib.list $(LIBSET)/macros.lib.list $(LIBSET)/lef.list $(LIBSET)/macros.lef.list \
-  $(LIBSET)/dont_use.txt
+  $(LIBSET)/dont_use.txt $(VARIANT_SETTINGS)
 PNR_CHECK := $(PNR_ENV) openroad -exit -no_splash flow/check_floorplan.tcl
 
 .PHONY: floorplan place pnr-place check-floorplan check-floorplan-fails layout-image pnr-force

@@ -69,16 +69,16 @@ equiv-final: $(FINAL_NETLIST) $(RTL_SOURCES) $(LIBSET)/ss.lib.list tools/equiv_s
 
 # The check must refuse a netlist with one AND gate made an OR
 equiv-final-fails: $(FINAL_NETLIST)
-	mkdir -p $(BUILD)/equiv-final-bad
-	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(FINAL_NETLIST) > $(BUILD)/equiv-final-bad/final.v
-	@! cmp -s $(FINAL_NETLIST) $(BUILD)/equiv-final-bad/final.v || { echo "no AND gate found to change"; exit 1; }
-	@if $(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(BUILD)/equiv-final-bad/final.v \
-	    EQUIV_FINAL_DIR=$(BUILD)/equiv-final-bad/run > $(BUILD)/equiv-final-bad/make.log 2>&1; then \
+	mkdir -p $(EQUIV_FINAL_DIR)-bad
+	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(FINAL_NETLIST) > $(EQUIV_FINAL_DIR)-bad/final.v
+	@! cmp -s $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)-bad/final.v || { echo "no AND gate found to change"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(EQUIV_FINAL_DIR)-bad/final.v \
+	    EQUIV_FINAL_DIR=$(EQUIV_FINAL_DIR)-bad/run > $(EQUIV_FINAL_DIR)-bad/make.log 2>&1; then \
 	  echo "equiv-final-fails: the changed gate was proved equal"; exit 1; \
 	fi; \
-	if grep -q 'eqcheck exit 1$$' $(BUILD)/equiv-final-bad/make.log; then \
-	  grep -h 'Verdict' $(BUILD)/equiv-final-bad/make.log | tail -1 | cut -c1-160; \
+	if grep -q 'eqcheck exit 1$$' $(EQUIV_FINAL_DIR)-bad/make.log; then \
+	  grep -h 'Verdict' $(EQUIV_FINAL_DIR)-bad/make.log | tail -1 | cut -c1-160; \
 	  echo "equiv-final-fails: the changed gate was caught"; \
 	else \
-	  tail -5 $(BUILD)/equiv-final-bad/make.log; echo "equiv-final-fails: no counterexample verdict"; exit 1; \
+	  tail -5 $(EQUIV_FINAL_DIR)-bad/make.log; echo "equiv-final-fails: no counterexample verdict"; exit 1; \
 	fi
