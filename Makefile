@@ -4,12 +4,49 @@ SHELL := /bin/bash
 TOP := spr_recon
 BUILD := build
 
+# Variants
+# The released block builds in build/. A derivative (VARIANT=compact) lays out
+# the same netlist from its own settings (flow/compact.tcl) into a folder of
+# its own, so that both can build side by side.
+VARIANT ?=
+# PNR_VARIANT is exported empty for the released block, so that a value left
+# in the shell cannot give its layout a derivative's settings.
+export PNR_VARIANT := $(VARIANT)
+ifeq ($(VARIANT),)
+LAYOUT_BUILD := $(BUILD)
+SIGNOFF_NAME := $(TOP)
+CHECK_KEY_SUFFIX :=
+else ifeq ($(VARIANT),compact)
+LAYOUT_BUILD := $(BUILD)/$(VARIANT)
+SIGNOFF_NAME := $(TOP)-$(VARIANT)
+VARIANT_SETTINGS := flow/$(VARIANT).tcl
+# The own checks' listed misses carry the variant in their keys
+CHECK_KEY_SUFFIX := -$(VARIANT)
+# Its layout stages and ECO sessions run on cores 7 to 14, so that CI's
+# lanes of both layouts overlap on one core only
+PNR_CPUS ?= 7-14
+ECO_CPUS ?= 7-14
+else
+$(error unknown VARIANT '$(VARIANT)': leave it empty or give compact)
+endif
+PNR_DIR := $(LAYOUT_BUILD)/pnr
+CHECK_DIR := $(LAYOUT_BUILD)/checks
+GATE_DIR := $(LAYOUT_BUILD)/gate
+GATESIM_DIR := $(LAYOUT_BUILD)/gatesim
+EQUIV_FINAL_DIR := $(LAYOUT_BUILD)/equiv-final
+HANDOFF_DIR := $(LAYOUT_BUILD)/handoff
+INTEGRATION_DIR := $(LAYOUT_BUILD)/integration
+SIGNOFF_OUT := $(LAYOUT_BUILD)/signoff
+COVERAGE_DIR := $(LAYOUT_BUILD)/coverage
+export LOG_DIR := $(LAYOUT_BUILD)/logs
+
 # The routed layout that the checks, views and sign-off judge. Release 1.1 is
 # the hold ECO on release 1.0's routed layout (eco.mk), in its own folder;
-# LAYOUT_DIR=build/pnr runs the own checks on release 1.0's layout.
-ECO_DIR := $(BUILD)/eco
+# LAYOUT_DIR=build/pnr runs the own checks on release 1.0's layout. The
+# compact derivative closes hold by the same ECO stage on its own layout.
+ECO_DIR := $(LAYOUT_BUILD)/eco
 LAYOUT_DIR ?= $(ECO_DIR)
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci layout-gds handoff-fails coverage-toggle coverage-toggle-fails check-fails-parallel signoff signoff-run signoff-function signoff-early check-floorplan help
@@ -34,11 +71,11 @@ include tb/bounds.mk
 
 # Sign-off groups that need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design
 signoff-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Own checks of the routed level, and the runs that must see each of them fail
 ROUTED_CHECKS := equiv-final route-gate gatesim-scan gatesim-reset gatesim-reset-core check-routed check-clocks-listed \
@@ -50,16 +87,28 @@ ifeq ($(LAYOUT_DIR),$(ECO_DIR))
 ROUTED_CHECKS += eco-targets
 FAIL_CHECKS += eco-targets-fails
 endif
+# A derivative's floorplan check must refuse the released block's floorplan
+ifneq ($(VARIANT),)
+FAIL_CHECKS += check-floorplan-variant-fails
+endif
 
 # The GDS of the layout under judgement
 layout-gds: $(LAYOUT_DIR)/final.gds
+
+# Picture of the routed layout under judgement, for the README
+ROUTED_IMAGE := $(if $(VARIANT),doc/layout_$(VARIANT).png,doc/layout_routed.png)
+
+.PHONY: layout-image-routed
+layout-image-routed: $(LAYOUT_DIR)/final.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(LAYOUT_DIR) PNR_LIBSET=$(LIBSET) PNR_IMAGE_DEF=$(LAYOUT_DIR)/final.def \
+	  PNR_IMAGE=$(ROUTED_IMAGE) openroad -exit -no_splash flow/layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/layout_image.log; exit 1; }
 
 # The hand-off views' checks must each fail on a planted fault
 handoff-fails: handoff-model-fails handoff-abstract-fails pin-orders-fails clock-corners-fails phase-window-fails
 
 # Toggle coverage of the RTL over every testbench run. The simulator of the
 # other targets builds no coverage counts, so Verilator builds this one.
-COVERAGE_DIR := $(BUILD)/coverage
 COVERAGE_BINARY := $(COVERAGE_DIR)/obj/Vspr_tb
 
 $(COVERAGE_BINARY): rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
@@ -94,9 +143,31 @@ check-fails-parallel:
 # its first failure.
 CI_FUNCTION_STEPS ?= signoff-function
 CI_LAYOUT_STEPS ?= place signoff-early check-floorplan route eco eco-targets route-gate equiv-final
+CI_COMPACT_STEPS ?= compact-place compact-signoff-early compact-check-floorplan compact-route compact-route-gate-flow
 
+# The netlist is built once, ahead of the lanes that share it.
 ci:
-	bash scripts/run_steps.sh --lanes "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
+	@[ -z "$(VARIANT)" ] || { echo "ci: runs both layouts itself, without VARIANT"; exit 1; }
+	$(MAKE) --no-print-directory $(SYNTH_NETLIST)
+	bash scripts/run_steps.sh --lanes "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)" "$(CI_COMPACT_STEPS)"
+
+# Targets of the compact derivative from the released block's command line.
+# CI's lane takes its flow through detailed routing and judges the routed
+# layout before the hold ECO.
+compact-%:
+	@$(MAKE) --no-print-directory VARIANT=compact $*
+
+compact-route-gate-flow:
+	@$(MAKE) --no-print-directory VARIANT=compact LAYOUT_DIR=$(BUILD)/compact/pnr route-gate
+
+# Targets that serve releases 1.0 and 1.1 only, and would write their files
+ifneq ($(VARIANT),)
+layout-image eco-map handoff-1.0 views-compare views-compare-fails eco-agreement: release-only
+
+.PHONY: release-only
+release-only:
+	@echo "$(MAKECMDGOALS): for the released block only, not for VARIANT=$(VARIANT)"; exit 1
+endif
 
 # The whole sign-off, from a clean checkout to GDS, then the command beside
 # the own checks and the planted faults that each of them must catch, one at

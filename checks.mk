@@ -32,7 +32,7 @@ check-clocks: $(CHECK_FINAL_DEF)
 # Listed misses of the tree check: the check runs, and this passes while no
 # item outside the list fails. A listed target that is met is reported, so
 # that the list can shrink.
-CHECK_CLOCKS_MISSES := $(shell sed -n 's/^check-clocks\.\([a-z_]*\) .*/\1/p' signoff/pending)
+CHECK_CLOCKS_MISSES := $(shell sed -n 's/^check-clocks$(CHECK_KEY_SUFFIX)\.\([a-z_]*\) .*/\1/p' signoff/pending)
 
 check-clocks-listed: check-clocks-log
 	@grep -q '^check_clocks: ' $(CHECK_DIR)/clocks.log || { echo "check-clocks-listed: the check did not finish"; exit 1; }; \
@@ -96,3 +96,25 @@ CHECK_FAIL_TESTS := outline slvt pins scan routing clock_tree
 # Every planted fault, each caught for its own reason; -j runs them side by side
 check-fails: $(addprefix check-fail-,$(CHECK_FAIL_TESTS))
 	@echo "check-fails: $(words $(CHECK_FAIL_TESTS)) planted faults caught"
+
+# A derivative's floorplan check run on the released block's floorplan must
+# fail on the outline and the starting utilization, and on nothing else. The
+# released floorplan is built without this command line's settings.
+RELEASED_FLOORPLAN_DEF := $(BUILD)/pnr/1_floorplan.def
+
+.PHONY: check-floorplan-variant-fails
+check-floorplan-variant-fails:
+	@[ -n "$(PNR_VARIANT)" ] || { echo "check-floorplan-variant-fails: no variant is set"; exit 1; }
+	@mkdir -p $(CHECK_FAULTS)
+	@env -u PNR_VARIANT -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory $(RELEASED_FLOORPLAN_DEF) \
+	  > $(CHECK_FAULTS)/released_floorplan_build.log 2>&1 \
+	  || { tail -20 $(CHECK_FAULTS)/released_floorplan_build.log; exit 1; }
+	@log=$(CHECK_FAULTS)/released_floorplan.log; \
+	  PNR_CHECK_DEF=$(RELEASED_FLOORPLAN_DEF) $(CHECK_RUN) flow/check_floorplan.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_floorplan)' $$log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  outline' $$log && grep -q '^FAIL  utilization' $$log \
+	    && grep -q '^check_floorplan: 2 failed$$' $$log; then \
+	    echo "check-floorplan-variant-fails: the released floorplan was refused for its outline and utilization"; \
+	  else \
+	    echo "check-floorplan-variant-fails: the released floorplan was not refused for both (exit $$status)"; exit 1; \
+	  fi

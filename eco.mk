@@ -1,6 +1,7 @@
-# Release 1.1: the hold ECO on the routed release 1.0 layout
+# Release 1.1: the hold ECO on the routed release 1.0 layout, and the compact
+# derivative's hold ECO on its own routed layout (VARIANT=compact)
 #
-#   before.spef, before/   release 1.0's layout extracted and timed in every
+#   before.spef, before/   the routed layout extracted and timed in every
 #                          session of the round (OpenROAD's extractor and timer,
 #                          one corner and one mode a session, as sign-off)
 #   plan.tsv               the delay buffers that each short pin gets
@@ -29,7 +30,7 @@ ECO_TIMING_INPUTS := scripts/eco_timing.sh flow/eco_timing.tcl flow/settings.tcl
 eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef
 eco-gds: $(ECO_DIR)/final.gds
 
-# Release 1.0's layout, extracted and timed
+# The routed layout before the ECO, extracted and timed
 $(eval $(call route_step,eco_extract_before,ECO_DEF=$(PNR_DIR)/final.def ECO_SPEF=$(ECO_DIR)/before.spef $(ECO_EXTRACT),\
   $(ECO_EXTRACT_INPUTS) $(PNR_DIR)/final.def,$(ECO_DIR)/before.spef))
 $(eval $(call route_step,eco_timing_before,$(ECO_TIMING) $(PNR_DIR)/final.def $(ECO_DIR)/before.spef $(ECO_DIR)/before,\
@@ -52,15 +53,15 @@ $(eval $(call route_step,eco_gds,PNR_DIR=$(ECO_DIR) PNR_LIBSET=$(LIBSET) $(PYTHO
 eco-targets: $(ECO_DIR)/after/sessions.txt scripts/eco_targets.py
 	python3 scripts/eco_targets.py $(ECO_DIR)/after
 
-# The same targets must fail on release 1.0's layout
+# The same targets must fail on the layout before the ECO
 eco-targets-fails: $(ECO_DIR)/before/sessions.txt scripts/eco_targets.py
 	@python3 scripts/eco_targets.py $(ECO_DIR)/before > $(ECO_DIR)/targets_before.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|eco_targets)' $(ECO_DIR)/targets_before.log; \
 	  if [ $$status -eq 1 ] && grep -q '^FAIL  hold_ff' $(ECO_DIR)/targets_before.log \
 	    && grep -q '^FAIL  window_late_ff' $(ECO_DIR)/targets_before.log; then \
-	    echo "eco-targets-fails: release 1.0's short hold and phase window were caught"; \
+	    echo "eco-targets-fails: the layout before the ECO was caught for its short hold and phase window"; \
 	  else \
-	    echo "eco-targets-fails: release 1.0's layout was not refused for its hold and window (exit $$status)"; exit 1; \
+	    echo "eco-targets-fails: the layout before the ECO was not refused for its hold and window (exit $$status)"; exit 1; \
 	  fi
 
 # The round's timing against a sign-off run's, on the same layout

@@ -62,9 +62,17 @@ set ratio [expr {$die_width / $die_height}]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$core xMax]}]] \
   [um [expr {[$core yMin] - [$die yMin]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 set wrong_margins [lmap margin $margins {expr {abs($margin - $core_margin) > 0.01 ? $margin : [continue]}}]
-verdict outline [expr {abs($ratio - 1 / $core_aspect) <= $aspect_tolerance / $core_aspect && [llength $wrong_margins] == 0}] \
-  [format "%.2f x %.2f um, width over height %.3f, core margins %s um (west east south north)" \
-    $die_width $die_height $ratio [lmap margin $margins {format %.2f $margin}]]
+set outline_ok [expr {abs($ratio - 1 / $core_aspect) <= $aspect_tolerance / $core_aspect && [llength $wrong_margins] == 0}]
+set outline_detail [format "%.3f x %.3f um, width over height %.3f, core margins %s um (west east south north)" \
+  $die_width $die_height $ratio [lmap margin $margins {format %.2f $margin}]]
+
+# A derivative's die is fixed by the chip to the nanometre
+if {[info exists die_size]} {
+  lassign $die_size fixed_width fixed_height
+  set outline_ok [expr {$outline_ok && abs($die_width - $fixed_width) < 0.001 && abs($die_height - $fixed_height) < 0.001}]
+  append outline_detail [format ", fixed die %.3f x %.3f um" $fixed_width $fixed_height]
+}
+verdict outline $outline_ok $outline_detail
 
 # Utilization, at the floorplan only
 if {!$is_placed} {

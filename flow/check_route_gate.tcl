@@ -24,7 +24,7 @@ set started [clock seconds]
 set pending {}
 if {[file exists $pending_file]} {
   foreach line [read_list $pending_file] {
-    if {[regexp {^(route-gate\.\S+)\s+(.*)$} [string trim $line] -> key reason]} {
+    if {[regexp {^(route-gate\S*\.\S+)\s+(.*)$} [string trim $line] -> key reason]} {
       dict set pending $key $reason
     }
   }
@@ -34,8 +34,8 @@ if {[file exists $pending_file]} {
 
 # Only the timing items can be listed in the pending file.
 proc verdict {name ok detail {listable 0}} {
-  global failures listed pending
-  set key route-gate.$name
+  global failures listed pending variant
+  set key route-gate[expr {$variant eq "" ? "" : "-$variant"}].$name
   if {$listable && [dict exists $pending $key]} {
     if {$ok} {
       puts [format "%-5s %-20s %s, listed but met" ok $name $detail]

@@ -38,7 +38,7 @@ puts "[llength $macro_clocks] macro clock pins taken off the clock"
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
-  -max_skew 30 -sink_clustering_size 32
+  -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
 
 # Leaf nets, with the register clock pins on each
 proc leaf_nets {} {
@@ -121,6 +121,13 @@ foreach entry $macro_clocks {
     -buffer_name clkmacro -net_name clkmacro
   puts [format "  %s/%s on %s, leaf buffer %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$parent getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Clock wires at twice the width and spacing on M4 to M7, where the
+# setting asks for them
+if {$clock_wide_wires} {
+  create_ndr -name clock_wide -spacing {M4:M7 *2} -width {M4:M7 *2}
+  assign_ndr -ndr clock_wide -all_clocks
 }
 
 # Constraints again with the tree, then repair

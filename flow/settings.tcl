@@ -65,6 +65,11 @@ set clock_layers M4-M7
 set top_signal_layer M7
 set top_supply_layer M9
 
+# Clock trees
+set clock_max_skew 30
+set clock_sink_cluster 32
+set clock_wide_wires 0
+
 # Scan
 set scan_twins {
   DFFHQNx1 SDFHx1  DFFHQNx2 SDFHx2  DFFHQNx3 SDFHx3
@@ -99,3 +104,16 @@ set m8_m9_cut_pitch 0.114
 # Placement
 set place_density 0.60
 set report_path_count 20
+
+# A derivative's own settings, over the released block's (make VARIANT=NAME)
+set variant [expr {[info exists ::env(PNR_VARIANT)] ? $::env(PNR_VARIANT) : ""}]
+if {$variant ni {"" compact}} {
+  error "unknown variant '$variant'"
+}
+if {$variant ne ""} {
+  set variant_settings [file join [file dirname [info script]] $variant.tcl]
+  if {![file readable $variant_settings]} {
+    error "no settings for variant '$variant' ($variant_settings)"
+  }
+  source $variant_settings
+}
