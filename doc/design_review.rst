@@ -206,3 +206,59 @@ run for the review itself; the last column names what covers each case now.
        SS equal sign-off's within 0.01 ps.
      - ``make eco-agreement`` on runs release and eco-record (run record
        "ECO round 1.1", Agreement with sign-off)
+
+Compact derivative review
+-------------------------
+
+The compact derivative's plan was read against the released sources,
+constraints, flow and records, by arithmetic on the floorplan script with
+the new outline put in. That reading gave four cases (E1 to E4). The last
+column names the trial, run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 40 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1. The released placement density of 0.60 cannot place the compact
+       derivative's rows (least feasible about 0.63 to 0.67), and release
+       1.0's trial at 0.70 lost about 40 ps of placed setup.
+     - high
+     - The derivative places at its own density of 0.68. Its first trial
+       was judged at placement and global route on the overflow, placed
+       setup at SS against release 1.0's placement, and the picture before
+       any detailed route.
+     - Trial compact-1 (run record "Compact derivative"): least feasible
+       0.673, placed setup -9.6 ps against release 1.0's -72.3 ps, no gcell
+       edge over its full track count
+   * - E2. A hold repair that stops at the +10 ps goal, timed with the clocks
+       unmoved as sign-off times them, leaves the phase window near 10 ps
+       against 30 ps.
+     - high
+     - The derivative's ECO stage also times functional mode at SS and FF
+       with ``s_axi_aclk`` moved 30 ps late and early and repairs hold there
+       to at least +4 ps. The signed SDC is unchanged.
+     - ``make VARIANT=compact eco-targets`` and ``phase-window``, trial
+       compact-1 and run compact-record
+   * - E3. The ``clk`` tree's depth sets its insertion, so the compact
+       layout misses 300 ps again, and the core-reset simulation fails again
+       on the same RTL; the released keys carry no variant.
+     - medium
+     - The derivative's own checks read listed misses only under keys that
+       name the variant (``check-clocks-compact``,
+       ``gatesim-reset-core-compact``), each with its own figure.
+     - ``make VARIANT=compact check-clocks-listed`` and
+       ``gatesim-reset-core``, run compact-record
+   * - E4. Limits that held only a die area of at most 55,770 um2 would pass
+       a die of another shape, and the floorplan check held every layout to
+       62% starting utilization.
+     - medium
+     - The locked limits fix the die's width, height and area. The
+       derivative's settings give its exact die and 69% utilization, which
+       the floorplan check holds, and the check refuses the released
+       floorplan for both.
+     - Sign-off ``goals``, ``make VARIANT=compact check-floorplan`` and
+       ``check-floorplan-variant-fails``

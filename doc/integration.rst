@@ -91,6 +91,100 @@ routed DEF and GDS equal run eco-record's byte for byte, and their model
 checks passed (the ports within 3.3 ps at SS, 2.5 ps at TT and 2.7 ps at
 FF of flat timing) as did the abstract's.
 
+Compact derivative
+------------------
+
+Compact 1.0 is a separate hard block for the second SoC, with its own
+views from ``make VARIANT=compact handoff`` (``build/compact/handoff``). Its
+logic, ports, clocks, resets, modes, scan chains and budgets are release
+1.0's, and so is everything in the sections above that does not name a
+figure of the layout. These are its differences from release 1.1.
+
+The die is 333.936 x 166.860 um (55,721 um2), with the core 2.16 um inside
+it on every side. The pins keep their edges, layers and order along each
+edge and are spread over the shorter edges, so every pin has a new place.
+Their positions are in ``doc/integration_pins_compact.rst`` (generated from
+the derivative's routed DEF like the released tables).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 1.1, first to last pin (um)
+     - Compact 1.0, first to last pin (um)
+     - Compact 1.0, pitch (um)
+   * - West, south to north
+     - 133
+     - 87.564 to 172.816
+     - 87.516 to 162.576
+     - 0.569
+   * - East, south to north
+     - 446
+     - 4.188 to 172.908
+     - 4.188 to 162.684
+     - 0.356, so 0.71 on each of M4 and M6
+   * - North, west to east
+     - 143
+     - 8.412 to 341.456
+     - 8.172 to 325.776
+     - 2.237
+
+The clock trees are built as in release 1.0 and are shorter, because the
+die is. Insertion from each clock pin, routed and extracted as sign-off
+extracts it, without derates (``make VARIANT=compact clock-corners``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min / mean / max (ps)
+     - ``s_axi_aclk`` min / mean / max (ps)
+   * - SS
+     - 275.8 / 295.2 / 319.7
+     - 243.8 / 244.5 / 245.2
+   * - TT
+     - 205.5 / 221.6 / 241.5
+     - 183.7 / 184.4 / 185.1
+   * - FF
+     - 165.5 / 180.7 / 197.8
+     - 150.1 / 150.8 / 151.5
+
+Against release 1.1 the mean ``clk`` insertion at SS is 29 ps shorter
+(324.4 ps there), so the chip's tree must be balanced to the derivative's
+own figures. The phase window of ``s_axi_aclk`` against ``clk``
+(``make VARIANT=compact phase-window``) is at least 30 ps each way, as in
+release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``s_axi_aclk`` late by at most
+     - ``s_axi_aclk`` early by at most
+   * - SS
+     - 110.7 ps
+     - 93.3 ps
+   * - FF
+     - 45.7 ps
+     - 34.6 ps
+
+Hold inside the derivative is at least +13.0 ps at FF and
++28.8 ps at SS in both modes after the 8 ps hold uncertainty
+(sign-off ``slack``, run compact-record). At the ports, the worst hold from
+an input at FF is +13.1 ps (``s_axi_awaddr[2]``, func) and no output port
+has a hold slack under 33 ps at any corner, timed as sign-off times them.
+
+The grid has release 1.1's layers and the same M9 supply pins, on a
+shorter M8 pitch of 9.89 um. The block draws 140.8 mW on the workload at TT, 1.98 mW of
+it leakage, and its static drop at its own pins is 1.10% of the rail
+(7.7 mV, sign-off ``ir``), so the chip's grid may drop at most 1.90% up to
+them.
+
+The model checks of the derivative's views passed, with the ports within
+2.2 ps of flat timing at every corner (1.9 ps at SS), and its abstract carries 722 signal
+pins and the supply pins on M8 and M9, as release 1.1's does.
+
 Views
 -----
 

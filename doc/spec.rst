@@ -477,3 +477,69 @@ In ``shift`` both clock ports carry the scan clock. ``scan_en`` is held at 0
 by case analysis in ``func`` and timed as an input in ``shift``. Clock gates
 (``spr_clock_gate``, around the ASAP7 ICG cell) take ``scan_en`` as their
 test enable, and the macros' chip enables are held off while ``scan_en`` is 1.
+
+Compact derivative
+------------------
+
+A second SoC carries two of these units in a die with less room for them, so
+its floorplan gives each unit an outline 10% smaller than release 1.0's. The
+derivative, compact 1.0, lays out release 1.0's synthesized netlist in that
+outline. Its RTL, testbench, constraints, clocks, modes, ports, pin edges and
+budgets are the released block's. It builds with ``make VARIANT=compact``
+into ``build/compact``, from the flow's settings in ``flow/compact.tcl``, and
+is signed off by ``signoff/spr_recon-compact.toml``.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip fixes the die at 333.936 x 166.86 um (55,721 um2, 2.0:1, long side
+west to east). With the released core margin of 2.16 um the core is
+329.616 x 162.54 um, which is 602 rows of 6,104 sites. An even row count
+keeps VSS on the bottom rail and VDD on the top one, as in the released
+core. On the 19,411 um2 of cells and 17,603 um2 of macros of the frozen
+netlist the derivative starts at 69% utilization, against 62% for the
+released block, and the floorplan check holds it to 69% and to the die's
+exact size.
+
+The rows outside the macros and their halos hold 33,961 um2, against
+40,099 um2 in the released core. On them the least feasible density is 0.633
+at the first placement and 0.673 at the timing-driven one, which grows the
+cells on critical nets (0.571 there in the released core). The derivative
+therefore places at a density of 0.68 instead of 0.60.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the released arrangement, because the data flow that
+set it has not changed. The store band keeps its six pairs in the order C0,
+C1, Y0, Y1, Y2, Y3 with 10 um channels, 261.66 um wide along the south edge,
+so luma stays nearest the east edge. That leaves 67.95 um of core east of the
+band (84 um in the released core) for the luma merge and the output queues,
+and a strip of 77.5 um north of it. The three regfiles stay in the
+north-west corner, pins east. We did not narrow the band: the first
+placement at this density already had 63 ps more setup slack at the slow
+corner than the released placement, and its global route left no gcell edge
+over its full track count.
+
+The pins keep their edges, layers and order along each edge, spread over
+the shorter edges. The east edge now takes its 446 pins over about 159 um,
+0.71 um a pin on each of M4 and M6. The derivative's own pin positions are
+in its hand-off views.
+
+The grid keeps its layers. The M5 pitch is fitted to the store pairs as
+before and stays at 5.454 um. The M8 pitch is refitted to the shorter core so
+that straps still land on the bottom and top core edges, which gives 9.89 um
+(10 um in the released core). M9 keeps its 20 um pitch.
+
+Clocks and hold
+~~~~~~~~~~~~~~~
+
+The clock trees are built as in the released flow. The hold margins that
+release 1.1 added by ECO are part of the derivative's flow: after detailed
+routing, the same ECO stage times the layout one corner and one mode a
+session, as sign-off does, and also times functional mode at SS and FF with
+``s_axi_aclk`` moved 30 ps late and 30 ps early. It adds delay buffers until
+hold is at least +13 ps at SS and FF in both modes and at least +4 ps in the
+moved sessions, which leaves the +10 ps goal and a phase window of 30 ps each
+way with a few ps to spare. The moved clock stays in these sessions, and the
+signed SDC is the released one.
