@@ -261,3 +261,57 @@ utilization of the core.
      - 0 on 126 windows
      -
      - ``eco.rst``
+   * - compact-1
+     - 124,747 and 312 delay buffers
+     - compact derivative at density 0.68: placed, routed, hold ECO, GDS;
+       placement at ideal clocks, then slack on sign-off's extraction and
+       timing
+     - -9.6 placed, +47.1 after the ECO
+     - -15.5 placed, 0
+     - +13.0
+     - none over full capacity (4,105 edges over three quarters)
+     - 0 router
+     - 40,722 um2, 76% placed
+     - ``compact.rst``
+   * - compact-cts-a1
+     - as compact-1, to routing
+     - clock trees with a 20 ps skew bound, routed; clocks on sign-off's
+       extraction
+     - +20.8 (layout tool)
+     - 0
+     - +8.5 (layout tool)
+     - none
+     - 0 router
+     -
+     - ``compact.rst``
+   * - compact-cts-a2
+     - as compact-1, to routing
+     - clock nets at twice the width and spacing, routed; clocks on
+       sign-off's extraction
+     - +31.5 (layout tool)
+     - 0
+     - +6.0 (layout tool)
+     - none
+     - 0 router
+     -
+     - ``compact.rst``
+   * - compact-record
+     - as compact-1
+     - whole sign-off with ``--record`` (PASS), own checks
+     - +47.1
+     - 0
+     - +13.0
+     - none
+     - 0 router
+     - 24,219 um2 of cells, 78.5%
+     - ``compact.rst``
+   * - compact-drc7
+     - as compact-1
+     - sign-off ``drc`` alone with ``--seed 7`` (PASS)
+     -
+     -
+     -
+     -
+     - 0 on 116 windows
+     -
+     - ``compact.rst``

@@ -459,8 +459,8 @@ from its clipped GDS on the 35 by 18 grid (north up, ``#`` checked):
 
 .. code-block:: text
 
-   /var/cache/luing-spr/r11/build/signoff/spr_recon/drc: 126 windows, 126 tiles of 35 x 18
-   /var/cache/luing-spr/r11/build/signoff/drc-seed7/drc: 126 windows, 126 tiles of 35 x 18
+   build/signoff/spr_recon/drc: 126 windows, 126 tiles of 35 x 18
+   build/signoff/drc-seed7/drc: 126 windows, 126 tiles of 35 x 18
    together: 210 of 630 tiles
    ...#...##.......#..##..#.#....#..#.
    ###..#...##...#.#..#.#....####.....
@@ -511,3 +511,14 @@ Not run or open
   trusts that figure.
 - The core-reset row and the clock insertion row of ``signoff/pending``
   stay, since this round changes no logic and no clock tree.
+
+Release run against 1.1's own record
+------------------------------------
+
+A second ``signoff run signoff/spr_recon.toml --release`` was started on a
+clean checkout of a commit that holds release 1.1's record, after
+``make layout-gds`` rebuilt release 1.1's GDS there to its checksum. The
+kernel stopped it twice for lack of memory while the compact derivative's
+runs went on beside it, after 10 and 6 of its checks, all passed. It has not
+been completed, so release 1.1 is still compared only with release 1.0's
+record.
