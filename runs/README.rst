@@ -251,6 +251,16 @@ utilization of the core.
      - 0 router
      - 42,171 um2, 71%
      - ``eco.rst``
+   * - eco-release-own
+     - as eco-1
+     - whole sign-off with ``--release`` against 1.1's own record (PASS)
+     - +35.8
+     - 0
+     - +12.5
+     - none
+     - 0 router
+     - 42,171 um2, 71%
+     - ``eco.rst``
    * - eco-drc7
      - as eco-1
      - sign-off ``drc`` alone with ``--seed 7`` (PASS)
@@ -298,6 +308,16 @@ utilization of the core.
    * - compact-record
      - as compact-1
      - whole sign-off with ``--record`` (PASS), own checks
+     - +47.1
+     - 0
+     - +13.0
+     - none
+     - 0 router
+     - 24,219 um2 of cells, 78.5%
+     - ``compact.rst``
+   * - compact-release
+     - as compact-1
+     - whole sign-off with ``--release`` (PASS)
      - +47.1
      - 0
      - +13.0

@@ -243,6 +243,19 @@ sessions, two sign-off runs and the DRC run together had filled memory and
 swap. Run again alone in the same build it passed all nine items (the
 figures of the tables above).
 
+Run compact-release is ``signoff run signoff/spr_recon-compact.toml -j 4
+--release`` on a clean checkout of commit fdf17b6, which holds the record
+above, after ``make VARIANT=compact layout-gds`` rebuilt the derivative
+there: its GDS has the same checksum (``dabdfbfb...e85f``). It ran beside
+release 1.1's run against its own record, and its slowest check
+(``mutants``) ended after 6,098 s.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spr_recon-compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.047087 hold_slack_ns=0.012977 die_area_um2=55721 power_mw=140.8 wire_length_um=1.7291e+06
+
 Run compact-drc7 is ``signoff run --only drc --seed 7`` on the same build:
 PASS, 0 violations on 116 windows in 4,420 s. With the default draw of
 compact-record the two runs covered 194 of the die's 578 windows
@@ -312,7 +325,7 @@ Against release 1.1
 Open
 ----
 
-The run with ``--release`` (compact-release) has not been made yet. The ``clk`` insertion and skew misses stay listed. The
+The ``clk`` insertion and skew misses stay listed. The
 derivative's views were built from compact-1's database in a second build
 of the same sources, whose routed DEF equals compact-record's. The bounds
 checker and the two surviving mutants are as in release 1.1, since the RTL

@@ -515,10 +515,19 @@ Not run or open
 Release run against 1.1's own record
 ------------------------------------
 
-A second ``signoff run signoff/spr_recon.toml --release`` was started on a
-clean checkout of a commit that holds release 1.1's record, after
-``make layout-gds`` rebuilt release 1.1's GDS there to its checksum. The
-kernel stopped it twice for lack of memory while the compact derivative's
-runs went on beside it, after 10 and 6 of its checks, all passed. It has not
-been completed, so release 1.1 is still compared only with release 1.0's
-record.
+Run eco-release-own is ``signoff run signoff/spr_recon.toml -j 4 --release``
+on a clean checkout of commit fdf17b6, which holds release 1.1's record,
+after ``make layout-gds`` rebuilt release 1.1's GDS there to its checksum
+(``7aa1ecf8...55abe97``). It ran beside the compact derivative's run with
+the release bars, and its slowest check (``routing``) ended after 7,295 s.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS spr_recon: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.035802 hold_slack_ns=0.012499 ... power_mw=141.39 wire_length_um=1.7647e+06
+
+Its figures equal run eco-record's, so release 1.1 now agrees with its own
+record. Two earlier attempts, on an earlier history of these sources, were
+stopped by the kernel for lack of memory beside the derivative's runs,
+after 10 and 6 of their checks, none failed.
