@@ -123,3 +123,43 @@ gatesim-reset-fails: $(GATESIM_NETLIST) $(GATESIM_CELLS) tb/spr_reset_tb.sv scri
 	  rm -f $(GATESIM_FAULTS)/reset-$$2.v; \
 	done; \
 	exit $$failed
+
+# Macro clock pin duty on the workload run of the routed netlist. With the
+# low-power RTL every pin must toggle only in the cycles in which its port
+# acts; on an ungated layout, macro-duty-counts reports the counts alone.
+GATESIM_DUTY := $(GATESIM_DIR)/duty
+MACRO_CLOCK_PINS := 18
+
+# NAME, NETLIST, judge options
+define macro_duty_run
+mkdir -p $(GATESIM_DUTY)/$(1); \
+  $(PYTHON_EXE) scripts/macro_duty.py monitor $(2) --out $(GATESIM_DUTY)/$(1)/spr_duty_tb.sv || exit 1; \
+  start=$$(date +%s.%N); \
+  $(GATESIM_SIM) $(2) tb/spr_model.sv tb/spr_tb.sv $(GATESIM_DUTY)/$(1)/spr_duty_tb.sv --top spr_duty_tb \
+    +test=workload +period_ns=$(SIM_PERIOD_NS) > $(GATESIM_DUTY)/$(1)/workload.log 2>&1; status=$$?; \
+  printf 'macro-duty %s: workload run exit %s, %.1f s\n' $(1) $$status $$(echo "$$(date +%s.%N) - $$start" | bc); \
+  python3 scripts/macro_duty.py judge $(GATESIM_DUTY)/$(1)/workload.log --pins $(MACRO_CLOCK_PINS) $(3) \
+    > $(GATESIM_DUTY)/$(1)/duty.txt; judged=$$?
+endef
+
+.PHONY: macro-duty macro-duty-counts macro-duty-fails
+
+macro-duty: $(GATESIM_NETLIST) $(GATESIM_CELLS) scripts/macro_duty.py tb/spr_tb.sv tb/spr_model.sv
+	@$(call macro_duty_run,layout,$(GATESIM_NETLIST),--gated); cat $(GATESIM_DUTY)/layout/duty.txt; exit $$judged
+
+macro-duty-counts: $(GATESIM_NETLIST) $(GATESIM_CELLS) scripts/macro_duty.py tb/spr_tb.sv tb/spr_model.sv
+	@$(call macro_duty_run,counts,$(GATESIM_NETLIST),); cat $(GATESIM_DUTY)/counts/duty.txt; exit $$judged
+
+# The check must refuse the layout with one macro clock gate held open
+macro-duty-fails: $(GATESIM_NETLIST) $(GATESIM_CELLS) scripts/macro_duty.py scripts/plant_fault.py
+	@mkdir -p $(GATESIM_DUTY)/open; \
+	$(PYTHON_EXE) scripts/plant_fault.py $(GATESIM_NETLIST) --out $(GATESIM_DUTY)/open/final.v \
+	  --gate-open 'u_sram/u_clock_gate/u_icg$$' > $(GATESIM_DUTY)/open/plant.log || { cat $(GATESIM_DUTY)/open/plant.log; exit 1; }; \
+	cat $(GATESIM_DUTY)/open/plant.log; \
+	$(call macro_duty_run,open,$(GATESIM_DUTY)/open/final.v,--gated); \
+	rm -f $(GATESIM_DUTY)/open/final.v; \
+	grep -E '^FAIL' $(GATESIM_DUTY)/open/duty.txt; \
+	if [ $$judged -eq 1 ] && [ "$$(grep -c '^FAIL' $(GATESIM_DUTY)/open/duty.txt)" = 1 ] \
+	  && grep -q 'edges in cycles in which its port is idle' $(GATESIM_DUTY)/open/duty.txt; then \
+	  echo "macro-duty-fails: the gate held open was caught on its pin alone"; \
+	else echo "macro-duty-fails: the gate held open was not caught on its pin alone"; exit 1; fi

@@ -80,3 +80,18 @@ check-floorplan-fails: $(PLACED_DEF)
 layout-image: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PNR_IMAGE_DEF=$(PLACED_DEF) PNR_IMAGE=doc/layout.png \
 	  openroad -exit -no_splash flow/layout_image.tcl > $(PNR_DIR)/logs/layout_image.log 2>&1
+
+# Clock-gating checks of every clock gate at a stage (5_place, 6_cts or later).
+# The report runs on four cores of its own, with the stages' command line left
+# as it is, so that asking for it never redoes a stage.
+GATING_STAGE ?= 6_cts
+GATING_CPUS ?= 0-3
+GATING_RUN := $(PNR_ENV) taskset -c $(GATING_CPUS) laypnr -exit -no_splash -threads 4
+
+.PHONY: gating-report
+gating-report: $(PNR_DIR)/$(GATING_STAGE).odb flow/report_gating.tcl
+	@mkdir -p $(PNR_DIR)/reports
+	PNR_GATING_STAGE=$(GATING_STAGE) PNR_GATING_REPORT=$(PNR_DIR)/reports/$(GATING_STAGE)_gating.rpt \
+	  $(GATING_RUN) flow/report_gating.tcl > $(PNR_DIR)/logs/$(GATING_STAGE)_gating.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/$(GATING_STAGE)_gating.log; exit 1; }
+	@head -12 $(PNR_DIR)/reports/$(GATING_STAGE)_gating.rpt

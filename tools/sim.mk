@@ -1,7 +1,8 @@
 # Simulation of the top-level testbench with Poppy, which takes Verilator's options
 
 BUILD ?= build
-SIM_DIR := $(BUILD)/sim
+SIM_DIR ?= $(BUILD)/sim
+RTL_DEFINES ?=
 SIM_RTL := $(shell sed -e 's/[#].*//' -e 's://.*::' rtl/files.f 2>/dev/null)
 SIM_MODELS := $(wildcard models/*.v)
 SIM_BENCH := tb/spr_model.sv tb/spr_tb.sv tb/spr_bounds.sv
@@ -21,7 +22,7 @@ sim-build: $(SIM_BINARY)
 $(SIM_BINARY): rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tools/sim.mk
 	@mkdir -p $(SIM_DIR)
 	poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --build-jobs 4 --top-module spr_tb -Mdir $(SIM_DIR)/obj -o Vspr_tb \
+	  --build-jobs 4 --top-module spr_tb -Mdir $(SIM_DIR)/obj -o Vspr_tb $(addprefix +define+,$(RTL_DEFINES)) \
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -30 $(SIM_DIR)/build.log; exit 1; }
 

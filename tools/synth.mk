@@ -2,7 +2,9 @@
 
 BUILD ?= build
 LIBSET := $(BUILD)/libset
-SYNTH_DIR := $(BUILD)/synth
+# A variant with its own RTL setting gives its folder and defines
+SYNTH_DIR ?= $(BUILD)/synth
+RTL_DEFINES ?=
 SYNTH_NETLIST := $(SYNTH_DIR)/spr_recon.v
 RTL_LIST := rtl/files.f
 RTL_SOURCES := $(shell sed -e 's/[#].*//' -e 's://.*::' $(RTL_LIST) 2>/dev/null)
@@ -25,7 +27,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) constraints/flow.sdc constraints/func.sdc $(LIBSET)/ss.lib.list
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(RTL_LIST) $(LIBSET) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(RTL_LIST) $(LIBSET) $(SYNTH_DIR) "$(RTL_DEFINES)" > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 	@grep -E '^worst slack' $(SYNTH_DIR)/results.txt
@@ -55,7 +57,7 @@ FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 equiv-final: $(FINAL_NETLIST) $(RTL_SOURCES) $(LIBSET)/ss.lib.list tools/equiv_synth.yaml
 	rm -rf $(EQUIV_FINAL_DIR)
 	mkdir -p $(EQUIV_FINAL_DIR)/in
-	gatesyn ref --top spr_recon --remove-port scan_out \
+	gatesyn ref --top spr_recon --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) \
 	  $(addprefix --lib ,$(shell cat $(LIBSET)/ss.lib.list $(LIBSET)/macros.lib.list)) \
 	  -o $(EQUIV_FINAL_DIR)/in/reference.v --findings $(EQUIV_FINAL_DIR)/in/reference.findings \
 	  $(RTL_SOURCES) > $(EQUIV_FINAL_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_FINAL_DIR)/ref.log; exit 1; }

@@ -1,6 +1,6 @@
-# gatesyn script for spr_recon: gatesyn tools/synth.tcl FILE_LIST LIBSET OUT_DIR
+# gatesyn script for spr_recon: gatesyn tools/synth.tcl FILE_LIST LIBSET OUT_DIR [DEFINES]
 
-lassign $argv file_list libset out_dir
+lassign $argv file_list libset out_dir defines
 set root [file normalize [file dirname [info script]]/..]
 file mkdir $out_dir
 
@@ -33,7 +33,12 @@ set sources {}
 foreach word [read_list $file_list] {
   lappend sources [file join $root $word]
 }
-read_rtl -top spr_recon $sources
+# Defines of a variant's RTL setting (none for the released block)
+set define_options {}
+foreach define $defines {
+  lappend define_options -define $define
+}
+read_rtl -top spr_recon {*}$define_options $sources
 
 # Registers as written
 # Constant, equal and complementary registers are kept so that the netlist
@@ -55,6 +60,8 @@ read_sdc -read_dir /opt/signoff [file join $root constraints/flow.sdc]
 # Clock gates
 # The wrapper's ICG cells are kept even where an enable turns out constant.
 set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
+# and the macro clock gates of the low-power RTL
+lappend gates {*}[get_cells -hierarchical -filter "ref_name == ICGx8DC_ASAP7_75t_L" *]
 puts "clock gates: [llength $gates]"
 if {[llength $gates]} { set_dont_touch $gates }
 
