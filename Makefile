@@ -12,6 +12,10 @@ VARIANT ?=
 # PNR_VARIANT is exported empty for the released block, so that a value left
 # in the shell cannot give its layout a derivative's settings.
 export PNR_VARIANT := $(VARIANT)
+# The released RTL, netlist and simulation unless a variant sets its own
+RTL_DEFINES :=
+SYNTH_DIR := $(BUILD)/synth
+SIM_DIR := $(BUILD)/sim
 ifeq ($(VARIANT),)
 LAYOUT_BUILD := $(BUILD)
 SIGNOFF_NAME := $(TOP)
@@ -26,8 +30,19 @@ CHECK_KEY_SUFFIX := -$(VARIANT)
 # lanes of both layouts overlap on one core only
 PNR_CPUS ?= 7-14
 ECO_CPUS ?= 7-14
+else ifeq ($(VARIANT),lp)
+# Release 1.2, the low-power RTL: the released sources with one define, which
+# gates the macro clock pins and two register groups of the store. It has its
+# own netlist, simulation and layout, in release 1.0's floorplan.
+LAYOUT_BUILD := $(BUILD)/$(VARIANT)
+SIGNOFF_NAME := $(TOP)-$(VARIANT)
+VARIANT_SETTINGS := flow/$(VARIANT).tcl
+CHECK_KEY_SUFFIX := -$(VARIANT)
+RTL_DEFINES := SPR_LOW_POWER
+SYNTH_DIR := $(LAYOUT_BUILD)/synth
+SIM_DIR := $(LAYOUT_BUILD)/sim
 else
-$(error unknown VARIANT '$(VARIANT)': leave it empty or give compact)
+$(error unknown VARIANT '$(VARIANT)': leave it empty or give compact or lp)
 endif
 PNR_DIR := $(LAYOUT_BUILD)/pnr
 CHECK_DIR := $(LAYOUT_BUILD)/checks
@@ -87,9 +102,16 @@ ifeq ($(LAYOUT_DIR),$(ECO_DIR))
 ROUTED_CHECKS += eco-targets
 FAIL_CHECKS += eco-targets-fails
 endif
-# A derivative's floorplan check must refuse the released block's floorplan
-ifneq ($(VARIANT),)
+# The compact derivative's floorplan check must refuse the released block's
+# floorplan; the low-power release keeps that floorplan
+ifeq ($(VARIANT),compact)
 FAIL_CHECKS += check-floorplan-variant-fails
+endif
+# The low-power RTL's macro clock pins toggle only in cycles in which their
+# ports act, on the workload run of the routed netlist
+ifeq ($(VARIANT),lp)
+ROUTED_CHECKS += macro-duty
+FAIL_CHECKS += macro-duty-fails
 endif
 
 # The GDS of the layout under judgement
@@ -114,7 +136,7 @@ COVERAGE_BINARY := $(COVERAGE_DIR)/obj/Vspr_tb
 $(COVERAGE_BINARY): rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $(COVERAGE_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --coverage-toggle --build-jobs 4 --top-module spr_tb -Mdir $(COVERAGE_DIR)/obj -o Vspr_tb \
+	  --coverage-toggle --build-jobs 4 --top-module spr_tb -Mdir $(COVERAGE_DIR)/obj -o Vspr_tb $(addprefix +define+,$(RTL_DEFINES)) \
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(COVERAGE_DIR)/build.log 2>&1 \
 	  || { tail -30 $(COVERAGE_DIR)/build.log; exit 1; }
 
@@ -137,28 +159,61 @@ coverage-toggle-fails: scripts/toggle_coverage.py
 check-fails-parallel:
 	$(MAKE) --no-print-directory -j 3 check-fails
 
-# What CI runs on every landing: the sign-off groups that need only the
-# sources, side by side with the layout through detailed routing, release
-# 1.1's hold ECO on it, and the checks on the ECO layout. Each lane stops at
-# its first failure.
-CI_FUNCTION_STEPS ?= signoff-function
-CI_LAYOUT_STEPS ?= place signoff-early check-floorplan route eco eco-targets route-gate equiv-final
-CI_COMPACT_STEPS ?= compact-place compact-signoff-early compact-check-floorplan compact-route compact-route-gate-flow
+# What CI runs on every landing. The released RTL is held by its netlist,
+# which must stay release 1.0's byte for byte, so releases 1.0, 1.1 and the
+# compact derivative rebuild from it as released (their whole runs are make
+# signoff's, with VARIANT=compact for the derivative). The low-power RTL gets
+# the sign-off groups that need only the sources, side by side with its layout
+# through detailed routing, early sign-off and the routed gate. Each lane stops
+# at its first failure.
+CI_RELEASED_STEPS ?= synth-released synth-released-fails
+CI_FUNCTION_STEPS ?= lp-signoff-function
+CI_LAYOUT_STEPS ?= lp-place lp-signoff-early lp-check-floorplan lp-route lp-route-gate-flow
 
-# The netlist is built once, ahead of the lanes that share it.
+# Both netlists are built first, side by side, ahead of the lanes.
 ci:
-	@[ -z "$(VARIANT)" ] || { echo "ci: runs both layouts itself, without VARIANT"; exit 1; }
-	$(MAKE) --no-print-directory $(SYNTH_NETLIST)
-	bash scripts/run_steps.sh --lanes "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)" "$(CI_COMPACT_STEPS)"
+	@[ -z "$(VARIANT)" ] || { echo "ci: runs the released netlist and the low-power release itself, without VARIANT"; exit 1; }
+	$(MAKE) --no-print-directory -j 2 $(SYNTH_NETLIST) lp-synth
+	bash scripts/run_steps.sh --lanes "$(CI_RELEASED_STEPS)" "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
 
-# Targets of the compact derivative from the released block's command line.
-# CI's lane takes its flow through detailed routing and judges the routed
-# layout before the hold ECO.
+# Release 1.0's netlist, from which releases 1.0 and 1.1 and the compact
+# derivative are laid out (sha256 of build/synth/spr_recon.v, as released)
+RELEASED_NETLIST_SHA256 := 0d68e631566d85de33fea4d69f48ff1fc1c8c9404e3dfe97875f646494d46429
+LP_NETLIST := $(BUILD)/lp/synth/spr_recon.v
+
+.PHONY: synth-released synth-released-fails
+
+# NETLIST: is it release 1.0's?
+released_netlist = sum=$$(sha256sum < $(1) | cut -d' ' -f1); \
+  if [ "$$sum" = "$(RELEASED_NETLIST_SHA256)" ]; then echo "synth-released: $(1) is release 1.0's netlist"; \
+  else echo "synth-released: $(1) has sha256 $$sum, not release 1.0's"; false; fi
+
+synth-released: $(SYNTH_NETLIST)
+	@[ -z "$(VARIANT)" ] || { echo "synth-released: for the released RTL only, without VARIANT"; exit 1; }
+	@$(call released_netlist,$(SYNTH_NETLIST))
+
+# The same comparison must refuse the low-power netlist
+synth-released-fails:
+	@[ -z "$(VARIANT)" ] || { echo "synth-released-fails: without VARIANT"; exit 1; }
+	@$(MAKE) --no-print-directory VARIANT=lp synth > /dev/null
+	@if $(call released_netlist,$(LP_NETLIST)); then \
+	  echo "synth-released-fails: the low-power netlist passed as release 1.0's"; exit 1; \
+	else echo "synth-released-fails: the low-power netlist was refused"; fi
+
+# Targets of a derivative from the released block's command line. CI's
+# layout lane takes the low-power flow through detailed routing and judges the
+# routed layout before the hold ECO.
 compact-%:
 	@$(MAKE) --no-print-directory VARIANT=compact $*
 
+lp-%:
+	@$(MAKE) --no-print-directory VARIANT=lp $*
+
 compact-route-gate-flow:
 	@$(MAKE) --no-print-directory VARIANT=compact LAYOUT_DIR=$(BUILD)/compact/pnr route-gate
+
+lp-route-gate-flow:
+	@$(MAKE) --no-print-directory VARIANT=lp LAYOUT_DIR=$(BUILD)/lp/pnr route-gate
 
 # Targets that serve releases 1.0 and 1.1 only, and would write their files
 ifneq ($(VARIANT),)

@@ -16,14 +16,27 @@ set_wire_rc -clock -layer M5
 # Left on the clock, the macros get a tree of their own that runs well ahead
 # of the registers. Their pins come off the clock before the tree is built and
 # go onto the register tree afterwards.
+# With macro clock gates, the gate's clock pin comes off in the pin's place,
+# and the pin stays on the gate.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-      lappend macro_clocks [list $iterm [$iterm getNet]]
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {$macro_clock_gates} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp $clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+        error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+      }
+      set gate_clock [[$driver getInst] findITerm CLK]
+      lappend macro_clocks [list $iterm [$gate_clock getNet] $gate_clock]
+      $gate_clock disconnect
+    } else {
+      lappend macro_clocks [list $iterm [$iterm getNet] {}]
       $iterm disconnect
     }
   }
@@ -93,7 +106,7 @@ set macro_buffer BUFx12f_ASAP7_75t_L
 set dbu [$block getDefUnits]
 set leaves [leaf_nets]
 foreach entry $macro_clocks {
-  lassign $entry iterm root
+  lassign $entry iterm root gate_clock
   lassign [center [$iterm getBBox]] pin_x pin_y
   set parent $root
   set location [list $pin_x $pin_y]
@@ -115,10 +128,19 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $parent
-  insert_buffer -buffer_cell $macro_buffer -load_pins [sta::db_to_sta_pin $iterm] \
-    -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
-    -buffer_name clkmacro -net_name clkmacro
+  if {$gate_clock ne ""} {
+    # The gate goes where the buffer would stand, and legalization moves it
+    # to the nearest free site
+    $gate_clock connect $parent
+    set gate [$gate_clock getInst]
+    $gate setLocation [lindex $location 0] [lindex $location 1]
+    $gate setPlacementStatus PLACED
+  } else {
+    $iterm connect $parent
+    insert_buffer -buffer_cell $macro_buffer -load_pins [sta::db_to_sta_pin $iterm] \
+      -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+      -buffer_name clkmacro -net_name clkmacro
+  }
   puts [format "  %s/%s on %s, leaf buffer %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$parent getName] [expr {$best_distance / double($dbu)}]]
 }

@@ -69,6 +69,9 @@ set top_supply_layer M9
 set clock_max_skew 30
 set clock_sink_cluster 32
 set clock_wide_wires 0
+# Macro clock pins driven by clock gates of their own (low-power RTL): the
+# tree hangs each gate where it would put the pin's strong buffer
+set macro_clock_gates 0
 
 # Scan
 set scan_twins {
@@ -107,7 +110,7 @@ set report_path_count 20
 
 # A derivative's own settings, over the released block's (make VARIANT=NAME)
 set variant [expr {[info exists ::env(PNR_VARIANT)] ? $::env(PNR_VARIANT) : ""}]
-if {$variant ni {"" compact}} {
+if {$variant ni {"" compact lp}} {
   error "unknown variant '$variant'"
 }
 if {$variant ne ""} {

@@ -109,9 +109,35 @@ module spr_store #(
       // RD
       reg  [127:0] read;
 
+`ifdef SPR_LOW_POWER
+      // Low-power RTL: the read word loads only after an edge at which the
+      // macro read. The macro holds its data until its next read, so in any
+      // other cycle the word would load the value that it already holds.
+      reg  read_done;
+      wire read_clk;
+
+      always @(posedge clk) begin
+        if (rst)
+          read_done <= 1'b0;
+        else
+          read_done <= ce & ~we;
+      end
+
+      spr_clock_gate u_read_gate (
+        .clk     (clk),
+        .en      (read_done),
+        .test_en (scan_en),
+        .gclk    (read_clk)
+      );
+
+      always @(posedge read_clk) begin
+        read <= ram_data;
+      end
+`else
       always @(posedge clk) begin
         read <= ram_data;
       end
+`endif
 
       assign rd_data[128*M +: 128] = read;
     end
@@ -155,9 +181,32 @@ module spr_store #(
   end
 
   // RD: buffer matches beside the read words
+`ifdef SPR_LOW_POWER
+  // Low-power RTL: a word's match data loads only when its lookup hit, since
+  // align and merge take it only beside a hit
+  always @(posedge clk) begin
+    fwd_hit <= look_hit;
+  end
+
+  for (p = 0; p < NP; p = p + 1) begin : forward
+    wire fwd_clk;
+
+    spr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (look_hit[p]),
+      .test_en (scan_en),
+      .gclk    (fwd_clk)
+    );
+
+    always @(posedge fwd_clk) begin
+      fwd_data[128*p +: 128] <= look_data[128*p +: 128];
+    end
+  end
+`else
   always @(posedge clk) begin
     fwd_hit <= look_hit;
     fwd_data <= look_data;
   end
+`endif
 
 endmodule

@@ -123,6 +123,8 @@ def main():
                         help="tie the reset terms of the flop behind OUTPUT to the inactive level of RESET")
     faults.add_argument("--macro-enable", metavar="MASTER",
                         help="connect the enable of the first MASTER macro to scan_en")
+    faults.add_argument("--gate-open", metavar="PATTERN",
+                        help="tie the enable of the first clock gate whose instance name matches PATTERN to 1")
     arguments = parser.parse_args()
 
     netlist = parse(arguments.netlist)
@@ -139,6 +141,14 @@ def main():
         for name, pin, level in found:
             text = reconnect(text, name, pin, f"1'b{level}")
             print(f"{output}: flop {flop}, pin {pin} of {name} tied to {level}")
+    elif arguments.gate_open:
+        pattern = re.compile(arguments.gate_open)
+        names = sorted(name for name, (cell, _) in netlist.cells.items()
+                       if cell.startswith("ICG") and pattern.search(name))
+        if not names:
+            sys.exit(f"no clock gate matches {arguments.gate_open}")
+        text = reconnect(text, names[0], "ENA", "1'b1")
+        print(f"ENA of {names[0]} tied to 1")
     else:
         pins = {"fakeram_256x128": "ce_in", "fakeregfile_128x64": "wen_in", "fakeregfile_64x64": "wen_in"}
         master = arguments.macro_enable
