@@ -32,7 +32,11 @@ foreach inst [$block getInsts] {
   set setup_slack [expr {[get_property [lindex $setup 0] slack]}]
   set hold_slack [expr {[get_property [lindex $hold 0] slack]}]
   set clock_pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
-  set arrival [format %.1f [get_property $clock_pin arrival_max_rise]]
+  if {$stage eq "5_place"} {
+    set arrival ideal
+  } else {
+    set arrival [format %.1f [get_property $clock_pin arrival_max_rise]]
+  }
   lappend rows [list $setup_slack $hold_slack $arrival $master $name]
 }
 if {![llength $rows]} {
