@@ -543,3 +543,95 @@ hold is at least +13 ps at SS and FF in both modes and at least +4 ps in the
 moved sessions, which leaves the +10 ps goal and a phase window of 30 ps each
 way with a few ps to spare. The moved clock stays in these sessions, and the
 signed SDC is the released one.
+
+Release 1.2: power recovery
+---------------------------
+
+The chip's power budget for two units per core pair is tight in a fanless TV,
+so release 1.2 lowers the block's power at the same 1.05 GHz, outline, pins
+and function, and takes release 1.1's place in the chip. It is the first
+change to the RTL since the freeze, and the power report of release 1.1 is
+its reason. It builds with ``make VARIANT=lp`` into ``build/lp``, is signed
+off by ``signoff/spr_recon-lp.toml``, and its power record is the run record
+"Power recovery".
+
+The RTL setting
+~~~~~~~~~~~~~~~
+
+The change is chosen by one define of the RTL, ``SPR_LOW_POWER``, which the
+variant's design file (``designs/spr_recon-lp.json``) and its synthesis,
+simulation and equivalence runs set. Without it the sources are the released
+RTL: they synthesize to release 1.0's netlist byte for byte, which
+``make synth-released`` checks against the released checksum, so releases
+1.0, 1.1 and compact 1.0 rebuild from the same sources to their released
+GDS. The top stays ``spr_recon`` with the same ports, and the testbench is
+the released one.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+On the workload run at TT, release 1.1 draws 141.4 mW (run power-1.1 of the
+record). Of that, 80.1 mW is in the 15 macros: 27 mW is the fixed figure
+that the limits add to each macro (2.0 mW a store macro, 1.0 mW a regfile),
+about 2 mW is leakage, and about 51 mW is the energy that the macros'
+Liberty charges at their 18 clock pins on every cycle, whether the port
+reads, writes or idles. The registers take 30.0 mW, the clock tree's buffers
+12.3 mW and the rest of the logic 18.9 mW. On the workload the macro ports
+act in 16.7% of the cycles on the mean (run duty-1.1): the store macros in
+18% to 31% of them, the command FIFO's regfile in 7.4%, and the two literal
+FIFOs' regfiles in none, since their words pass straight into the head
+register.
+
+Clock gates
+~~~~~~~~~~~
+
+Macro clock pins
+   Each of the 18 macro clock pins has its own gate, ``spr_macro_gate``, an
+   ICGx8DC (LVT), which drives the 25 fF pin as the released tree's BUFx12f
+   does (about 33 ps of delay and 30 ps of transition at SS). A store
+   macro's gate opens on its registered chip enable ``ce``, a regfile's write
+   clock on its write enable and its read clock on its read enable, so that
+   each macro sees an edge exactly in the cycles in which it samples an
+   active enable, with the same inputs as before. ``scan_en`` is the gates'
+   test enable: in shift the clock passes and the chip enables stay off, as
+   released. A core reset clears ``ce``, so the store gates stay shut
+   through it. The tree builder hangs each gate's clock pin where the
+   released flow put the pin's buffer, beside the nearest leaf buffer and on
+   the net that drives it, so that the pin keeps its leaf's latency.
+
+Store read words
+   Each store macro's 128-bit read register loads only after an edge at
+   which the macro read, by a gate opened by ``read_done``, a register that
+   holds ``ce & ~we`` of the cycle before. The macro holds its read data
+   until its next read, so in every other cycle the register would load the
+   value it already holds: the function is unchanged register for register.
+
+Store match data
+   Each word's 128-bit match data from the write-back buffer loads only when
+   that word's lookup hit, by a gate opened by ``look_hit``, the buffer's
+   registered hit flag of the cycle before. Align and merge take the match
+   data only beside ``fwd_hit``, which keeps its clock.
+
+Both register-group enables come from a register of the cycle before. The
+macro gates take the enables that the macros already sample: the store's
+registered chip enable, and the regfile's write and read enables, which are
+formed in their cycle from the FIFO's registered state and its push and pop,
+as the macro's enable pins were. Each new gating check was timed at
+placement and again with the tree's arrivals before the layout went further
+(run record "Power recovery", trial lp-1).
+
+Registers that keep their clock
+   The issue record and ``flight``, the merge line, ``merged`` and
+   ``merged_out`` shift every cycle so that align can take ages 3 to 5;
+   holding them over an empty issue slot would hand a later beat an older
+   group, so they keep their clock. The beat and skid registers, the
+   beat's ``last_row`` and ``last_col`` and the store's address and write
+   data load on the issue decision of the same cycle, in the cone of the
+   worst setup path; a gate there would need a registered busy flag and
+   costs about 100 ps of setup against the gate's early clock, for at most
+   3.3 mW (the beat and skid, address and write data registers together on
+   the workload), so they keep their clock in this release. The write-back
+   buffer's entries, the output queue's entries and the vector list were
+   gated already.
+
+Leakage (2 mW) is not worth a change of threshold mix.
