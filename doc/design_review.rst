@@ -262,3 +262,72 @@ column names the trial, run or check that covers each.
        floorplan for both.
      - Sign-off ``goals``, ``make VARIANT=compact check-floorplan`` and
        ``check-floorplan-variant-fails``
+
+Power-recovery review
+---------------------
+
+The power-recovery plan of release 1.2 was read against the released RTL,
+clock-tree script, synthesis script, records and the macros' and ICGs'
+Liberty at SS, TT and FF. That reading gave five cases (F1 to F5). The last
+column names the trial, run or check that covers each; the runs are in the
+run record "Power recovery".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 40 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1. The wrapped ICGx1 in place of the strong buffer at a macro clock
+       pin gives 167 to 171 ps of delay and 329 ps of transition into the
+       25 fF pin at SS, which fails the pin's slew, puts the macro about
+       130 ps behind its leaf and takes the store's write-data hold below
+       zero.
+     - high
+     - Each macro clock pin gets its own ``spr_macro_gate``, an ICGx8DC
+       (about 33 ps and 30 ps at SS into the pin, as the BUFx12f), hung by
+       the tree builder where the released flow put the buffer. Pin slew,
+       macro skew and hold into the macro inputs are judged at the tree and
+       after the ECO.
+     - Trial lp-1: tree stage and ``eco-targets`` (hold +12.93 ps at FF);
+       sign-off ``electrical`` and ``slack`` in run lp-record
+   * - F2. Registers indexed by cycle age (the issue record and ``flight``,
+       the merge line, ``merged``, ``merged_out``) hand a later beat an
+       older group when held over an empty issue slot.
+     - high
+     - They keep their clock. Only the store's read words and match data
+       are gated, each on produced data: the read words load the same value
+       when the macro has not read, and the match data is taken only beside
+       its registered hit.
+     - The locked bench (old-word trials) and mutants in
+       ``make VARIANT=lp signoff-function``; ``equiv-final`` in run
+       lp-record
+   * - F3. A short enable path is the wrong budget for a clock gate, whose
+       clock arrives 60 to 250 ps before its registers against 55 to 65 ps
+       of enable setup.
+     - high
+     - Both register-group enables come from a register of the cycle
+       before (``read_done``, ``look_hit``); the beat, skid, address and
+       write-data registers keep their clock. Every gating check was timed
+       at placement and with the tree's arrivals before routing.
+     - ``make VARIANT=lp gating-report`` at ``5_place`` and ``6_cts`` of
+       trial lp-1: worst new gate +414.2 ps and +325.2 ps
+   * - F4. A rebuilt tree will not meet 300 ps and 40 ps on its own, and the
+       variant had no listed row.
+     - medium
+     - The gated groups are local to their macro; the tree builder makes no
+       gate copies. The variant's insertion and skew were measured on the
+       first tree and listed under ``check-clocks-lp`` with their figures.
+     - ``make VARIANT=lp check-clocks-listed``: 332.4 ps and 49.9 ps,
+       listed
+   * - F5. CI would pass its time aim with a third synthesis, function
+       group and layout lane.
+     - medium
+     - The released RTL is held in CI by ``synth-released`` (release 1.0's
+       netlist byte for byte, and its planted refusal of the low-power
+       netlist); the function group and the layout lane run on the
+       low-power RTL; the compact lane left CI for ``make VARIANT=compact
+       signoff``.
+     - ``make ci`` on a clean clone with an empty HOME (README, CI)

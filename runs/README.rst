@@ -335,3 +335,44 @@ utilization of the core.
      - 0 on 116 windows
      -
      - ``compact.rst``
+   * - power-1.1
+     - 124,732 (release 1.1, rebuilt)
+     - sign-off ``power`` alone: 141.39 mW on the workload at TT
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power.rst``
+   * - duty-1.1
+     - 124,732 (release 1.1)
+     - macro clock pin duty on the workload: 16.7% of cycles act, every pin
+       toggles in all of them
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power.rst``
+   * - lp-1
+     - 124,632 (low-power RTL)
+     - placed, routed, hold ECO, GDS in release 1.0's floorplan
+     - +5.7 placed, +20.9 routed, +25.75 after the ECO
+     - 0
+     - +12.93 after the ECO
+     - 1,070 edges over adjusted capacity, none over full
+     - 0 router
+     - 42,210 um2, 71%
+     - ``power.rst``
+   * - power-lp-1
+     - as lp-1
+     - sign-off ``power`` alone: 94.89 mW on the workload at TT
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power.rst``
