@@ -224,6 +224,11 @@ release-only:
 	@echo "$(MAKECMDGOALS): for the released block only, not for VARIANT=$(VARIANT)"; exit 1
 endif
 
+# A derivative's views against release 1.1's (make handoff builds those)
+.PHONY: views-compare-1.1
+views-compare-1.1: scripts/compare_views.py
+	python3 scripts/compare_views.py $(BUILD)/handoff $(HANDOFF_DIR) --rst $(LAYOUT_BUILD)/views_compare_1.1.rst
+
 # The whole sign-off, from a clean checkout to GDS, then the command beside
 # the own checks and the planted faults that each of them must catch, one at
 # a time. A whole run needs more memory than the function group, so it takes
