@@ -170,9 +170,11 @@ CI_RELEASED_STEPS ?= synth-released synth-released-fails
 CI_FUNCTION_STEPS ?= lp-signoff-function
 CI_LAYOUT_STEPS ?= lp-place lp-signoff-early lp-check-floorplan lp-route lp-route-gate-flow
 
-# Both netlists are built first, side by side, ahead of the lanes.
+# The library set comes first, then both netlists side by side, ahead of
+# the lanes.
 ci:
 	@[ -z "$(VARIANT)" ] || { echo "ci: runs the released netlist and the low-power release itself, without VARIANT"; exit 1; }
+	$(MAKE) --no-print-directory libset
 	$(MAKE) --no-print-directory -j 2 $(SYNTH_NETLIST) lp-synth
 	bash scripts/run_steps.sh --lanes "$(CI_RELEASED_STEPS)" "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
 
