@@ -185,6 +185,91 @@ The model checks of the derivative's views passed, with the ports within
 2.2 ps of flat timing at every corner (1.9 ps at SS), and its abstract carries 722 signal
 pins and the supply pins on M8 and M9, as release 1.1's does.
 
+Release 1.2
+-----------
+
+Release 1.2 is the low-power RTL (Luing-SPR specification, Release 1.2:
+power recovery), synthesized and laid out again in release 1.0's floorplan,
+outline and pins, with its own views from ``make VARIANT=lp handoff``
+(``build/lp/handoff``). It replaces release 1.1 in the chip. Its ports,
+clocks, resets, modes, scan chains, budgets, latency and throughput are
+release 1.1's, and so is everything in the sections below that does not name
+a figure of the layout.
+
+The chip must take every view again: the netlists (``spr_recon.v``,
+``spr_recon.pg.v``), the Liberty models at SS, TT and FF, the SPEF at each
+corner, the constraints and the GDS. The abstract is release 1.1's
+(``make VARIANT=lp views-compare-1.1``): 724 pins, 793 pin shapes and 7
+obstruction shapes, all equal, so the block's place, pins and routing at the
+chip stand, and the pin order tables (``doc/integration_pins.rst``) hold
+unchanged. The timing models have the same 4,744 arcs a corner, none added
+or lost, but the logic and its placement are new, so nearly every arc and
+its table breakpoints moved (4,736 arcs a corner with new breakpoints); the
+comparison lists each difference at 1.1's breakpoints in
+``build/lp/views_compare_1.1.rst``, and the chip must time the block again
+with the new models or flat.
+
+Insertion from each clock pin, routed and extracted as sign-off extracts it,
+without derates (``make VARIANT=lp clock-corners``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` registers, min / mean / max (ps)
+     - ``clk`` macros, min / mean / max (ps)
+     - ``s_axi_aclk`` min / mean / max (ps)
+   * - SS
+     - 282.5 / 303.5 / 332.3
+     - 307.6 / 316.4 / 324.7
+     - 246.8 / 247.7 / 248.3
+   * - TT
+     - 209.2 / 225.0 / 249.4
+     - 226.0 / 232.8 / 238.8
+     - 186.4 / 187.3 / 187.8
+   * - FF
+     - 166.6 / 181.4 / 206.6
+     - 180.1 / 186.6 / 192.8
+     - 152.6 / 153.5 / 154.1
+
+The mean ``clk`` insertion at SS is 21 ps shorter than release 1.1's
+(324.4 ps), so the chip's tree must be balanced to these figures. The macro
+clock pins now sit behind their clock gates, which the tree hangs where 1.1
+had its strong buffers. The phase window of ``s_axi_aclk`` against ``clk``
+(``make VARIANT=lp phase-window``) is at least 30 ps each way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``s_axi_aclk`` late by at most
+     - ``s_axi_aclk`` early by at most
+   * - SS
+     - 113.5 ps
+     - 87.6 ps
+   * - FF
+     - 44.0 ps
+     - 35.3 ps
+
+Hold inside the block is at least +12.9 ps at FF and +31.5 ps at SS in
+both modes after the 8 ps hold uncertainty, and setup at SS +25.8 ps, by the
+ECO round's timing of trial lp-1's layout, one corner and mode a session as
+sign-off times them (``make VARIANT=lp eco-targets``). Sign-off's own figures,
+and the hold at each port, come with the release's whole sign-off run, which
+has not yet finished (run record "Power recovery", Sign-off).
+
+The block draws 94.9 mW on the workload at TT against release 1.1's
+141.4 mW (sign-off ``power``, run power-lp-1), all of it on the one VDD rail:
+2.0 mW leakage, 23.4 mW switching and 42.6 mW internal power of the cells
+and macros' Liberty views, and the limits' fixed 27 mW of macro power. By
+class: macros 37.7 mW (27.0 of it the fixed figure), registers 27.2 mW, the
+clock tree's buffers 11.0 mW and the rest of the logic 18.8 mW. The static drop at the block's pins is
+measured by that same run; release 1.1's was 1.04% of the rail.
+
+The model checks of the views passed, with the ports within 1.6 ps of flat
+timing at every corner, and the abstract's check read back its 722 signal
+pins and the supply pins on M8 and M9.
+
 Views
 -----
 

@@ -376,3 +376,14 @@ utilization of the core.
      -
      -
      - ``power.rst``
+   * - lp-record
+     - as lp-1, clean build
+     - whole sign-off with ``--record`` beside our own checks; stopped with
+       the session after 10 checks had passed, no record written
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power.rst``

@@ -303,6 +303,61 @@ exactly in the cycles in which its port acted (table above), and
 ``macro-duty-fails`` caught a copy of the netlist with the first store gate's
 enable tied to 1 on that pin alone (3,358 edges in idle cycles).
 
+Sign-off
+--------
+
+Run lp-record: ``make VARIANT=lp signoff SIGNOFF_RECORD=1`` on a clean clone
+of commit 4f97448, fast-forwarded to commit 72ff33e (the specification
+section and the variant's listed rows, no file that the build reads) before
+the run; the clean build's GDS was ``9f19553b...e0287d6``, trial lp-1's. The
+sign-off command ran with ``--record`` and ``-j 3`` beside our own checks.
+When this session's time ran out it had passed size, design, structure,
+equiv, placement, rtl, bench, coverage, grid and crossings (N/A: frozen,
+rebuilt, lock, antenna), and was still running the rest; the run was
+stopped with the session, so it wrote no record and is not a sign-off. It
+must be made again, then the ``--release`` run from the commit that holds
+its record.
+
+Our own checks in that build, one lane beside the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time (s)
+   * - ``check-floorplan``, ``coverage-toggle``, ``equiv-final``,
+       ``route-gate``, ``gatesim-scan`` (16 chains), ``gatesim-reset``
+     - passed
+     - 227, 587, 56, 201, 20, 5
+   * - ``gatesim-reset-core``
+     - passed on its listed row ``gatesim-reset-core-lp.cmd_ready``
+     - 4
+   * - ``check-routed``, ``check-clocks-listed`` (on the listed
+       ``check-clocks-lp`` rows), ``phase-window``, ``eco-targets``,
+       ``macro-duty``
+     - passed
+     - 302, 566, 41, 510, 24
+   * - ``coverage-toggle-fails``, ``check-floorplan-fails``,
+       ``gatesim-scan-fails``, ``gatesim-reset-fails``,
+       ``bench-bounds-fails``, ``route-gate-fails``, ``check-fails``,
+       ``phase-window-fails``, ``eco-targets-fails``, ``macro-duty-fails``
+     - passed: each planted fault caught
+     - 1, 277, 26, 31, 5, 212, 1587, 28, 4, 41
+   * - ``equiv-final-fails``
+     - failed: the planted fault (the routed netlist's first AND2x2 made an
+       OR2x2) fell on ``remap24279``, a resizer's remap cell in
+       ``u_vector``, and the proof ended undecided (exit 2: no relation
+       between the registers found) instead of with a counterexample
+     - 1262
+
+The undecided fault is now a listed miss, ``equiv-final-fails-lp.undecided``:
+the check passes on it only while the verdict stays undecided and the row is
+listed, and it passed so in the working build afterwards (same verdict). The
+proof refuses the changed netlist either way, but this planted fault shows no
+counterexample on the low-power layout; a fault on a data-path gate was not
+tried in this round.
+
 Still open
 ----------
 
@@ -310,5 +365,10 @@ Still open
   listed (``check-clocks-lp``).
 * The core-reset simulation's ``cmd_ready``, listed as on the released
   layouts (``gatesim-reset-core-lp``).
+* The routed-netlist proof's planted fault ends undecided on this layout,
+  listed (``equiv-final-fails-lp``).
+* The whole sign-off run with ``--record`` and the one with ``--release``
+  are still to be made; static IR drop and sign-off's own timing figures
+  of release 1.2 come with them.
 * The registers that keep their clock (specification, Release 1.2: power
   recovery) were not gated in this release.
