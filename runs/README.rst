@@ -378,8 +378,8 @@ utilization of the core.
      - ``power.rst``
    * - lp-record
      - as lp-1, clean build
-     - whole sign-off with ``--record`` beside our own checks; stopped with
-       the session after 10 checks had passed, no record written
+     - whole sign-off with ``--record`` beside our own checks; stopped
+       unfinished after 10 checks had passed, no record written
      -
      -
      -

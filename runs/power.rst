@@ -311,10 +311,10 @@ of commit 4f97448, fast-forwarded to commit 72ff33e (the specification
 section and the variant's listed rows, no file that the build reads) before
 the run; the clean build's GDS was ``9f19553b...e0287d6``, trial lp-1's. The
 sign-off command ran with ``--record`` and ``-j 3`` beside our own checks.
-When this session's time ran out it had passed size, design, structure,
+When it was stopped, before it finished, it had passed size, design, structure,
 equiv, placement, rtl, bench, coverage, grid and crossings (N/A: frozen,
-rebuilt, lock, antenna), and was still running the rest; the run was
-stopped with the session, so it wrote no record and is not a sign-off. It
+rebuilt, lock, antenna), and was still running the rest; stopped
+unfinished, it wrote no record and is not a sign-off. It
 must be made again, then the ``--release`` run from the commit that holds
 its record.
 
