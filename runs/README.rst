@@ -379,7 +379,7 @@ utilization of the core.
    * - lp-record
      - as lp-1, clean build
      - whole sign-off with ``--record`` beside our own checks; stopped
-       unfinished after 10 checks had passed, no record written
+       unfinished after 12 checks had passed, no record written
      -
      -
      -

@@ -312,7 +312,8 @@ section and the variant's listed rows, no file that the build reads) before
 the run; the clean build's GDS was ``9f19553b...e0287d6``, trial lp-1's. The
 sign-off command ran with ``--record`` and ``-j 3`` beside our own checks.
 When it was stopped, before it finished, it had passed size, design, structure,
-equiv, placement, rtl, bench, coverage, grid and crossings (N/A: frozen,
+equiv, placement, rtl, bench, coverage, grid, crossings, gatesim (24 of 24
+items) and power (4 of 4 items: the 120 mW goal) (N/A: frozen,
 rebuilt, lock, antenna), and was still running the rest; stopped
 unfinished, it wrote no record and is not a sign-off. It
 must be made again, then the ``--release`` run from the commit that holds
