@@ -14,7 +14,7 @@ module spr_addrgen #(
   localparam COLB = (PLANE == 0) ? 2 : 3,
   localparam CB = LOG2G + 1,
   localparam HB = LOG2G + 2,
-  localparam RB = 55 + 2 * ROWB + COLB + 2 * LOG2G + HB + LOG2E + 4 * NSW
+  localparam RB = 56 + 2 * ROWB + COLB + 2 * LOG2G + HB + LOG2E + 4 * NSW
 ) (
   input  wire              clk,
   input  wire              rst,

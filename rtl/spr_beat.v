@@ -20,7 +20,7 @@ module spr_beat #(
   localparam LOG2BLK = (PLANE == 0) ? 2 : 1,
   localparam MAXLOG2W = (PLANE == 0) ? 6 : 5,
   localparam HB = LOG2G + 2,
-  localparam RB = 55 + 2 * ROWB + COLB + 2 * LOG2G + HB + LOG2E + 4 * NSW
+  localparam RB = 56 + 2 * ROWB + COLB + 2 * LOG2G + HB + LOG2E + 4 * NSW
 ) (
   input  wire          clk,
   input  wire          rst,
@@ -268,7 +268,9 @@ module spr_beat #(
   wire [3:0]       first_word = virtual_x[LOG2E+3:LOG2E];
   wire [LOG2E-1:0] src_off = virtual_x[LOG2E-1:0];
   wire [ROWB-1:0]  src_row = sy[ROWB-1:0];
-  wire             src_bad = sy[8] | (sy[7:ROWB] != 0) | virtual_x[9] | (virtual_x[8:LOG2E+4] != 0);
+  wire             src_row_bad = sy[8] | (sy[7:ROWB] != 0);
+  wire             src_bad = src_row_bad | virtual_x[9] | (virtual_x[8:LOG2E+4] != 0);
+  wire             map_on = ~src_row_bad & (sx[9] | (sx[8:0] < CTUW));
   wire             in_cu = srow_in & src_inside;
   wire             unready_cu = in_cu & c_ahead;
   wire [4:0]       map_row = sy[LOG2BLK+4:LOG2BLK];
@@ -301,7 +303,7 @@ module spr_beat #(
 
   wire [RB-1:0] walk_beat = {c_none, kind, c_lit, lit_end, c_slot, dest_row, dest_col, first, last_lane,
                              c_distance, src_off, first_word, src_row, src_slot, src_w,
-                             sx_last, block_first, src_bad, in_cu, unready_cu, map_row,
+                             sx_last, block_first, src_bad, map_on, in_cu, unready_cu, map_row,
                              mark_ctu, mark_cu, sq_mark_x, sq_mark_y, sq_mark_log2w, sq_mark_log2h};
 
   // beat register and skid

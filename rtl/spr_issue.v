@@ -17,7 +17,7 @@ module spr_issue #(
   localparam LOG2NB = (PLANE == 0) ? 2 : 1,
   localparam NM = 2 * NB,
   localparam NSW = (PLANE == 0) ? 3 : 2,
-  localparam WBB = (PLANE == 0) ? 20 : 12,
+  localparam WBB = (PLANE == 0) ? 24 : 12,
   localparam OUTQ = 10,
   localparam CTUW = (PLANE == 0) ? 128 : 64,
   localparam ROWB = (PLANE == 0) ? 7 : 6,
@@ -25,7 +25,7 @@ module spr_issue #(
   localparam LOG2BLK = (PLANE == 0) ? 2 : 1,
   localparam CB = LOG2G + 1,
   localparam HB = LOG2G + 2,
-  localparam RB = 55 + 2 * ROWB + COLB + 2 * LOG2G + HB + LOG2E + 4 * NSW
+  localparam RB = 56 + 2 * ROWB + COLB + 2 * LOG2G + HB + LOG2E + 4 * NSW
 ) (
   input  wire              clk,
   input  wire              rst,
@@ -100,6 +100,7 @@ module spr_issue #(
   wire [9:0]           sx_last;
   wire [4:0]           block_first;
   wire                 src_bad;
+  wire                 map_on;
   wire                 in_cu;
   wire                 unready_cu;
   wire [4:0]           map_row;
@@ -112,7 +113,7 @@ module spr_issue #(
 
   assign {none, kind, lit, lit_end, slot, row, col, first, last,
           distance, src_off, first_word, src_row, src_slot, src_w,
-          sx_last, block_first, src_bad, in_cu, unready_cu, map_row,
+          sx_last, block_first, src_bad, map_on, in_cu, unready_cu, map_row,
           mark_ctu, mark_cu, mark_x, mark_y, mark_log2w, mark_log2h} = beat;
 
   wire work = beat_valid & ~none;
@@ -355,10 +356,12 @@ module spr_issue #(
   wire [31:0] map_now = mark_ctu ? 32'd0 : (map[map_row] | ((mark_cu & mark_rows[map_row]) ? mark_cols : 32'd0));
 
   // source checks of copy beats
+  // The map is read for the part of the source inside the current CTU, also
+  // when the rest of the beat runs past its right edge.
   wire        past_right = ~sx_last[9] & (sx_last[8:0] >= CTUW);
   wire        range_error = src_bad | past_right;
-  wire        check_map = ~in_cu & ~range_error & ~sx_last[9];
-  wire [4:0]  block_last = sx_last[LOG2BLK+4:LOG2BLK];
+  wire        check_map = ~in_cu & map_on & ~sx_last[9];
+  wire [4:0]  block_last = past_right ? 5'd31 : sx_last[LOG2BLK+4:LOG2BLK];
   wire [31:0] from_first = 32'hffffffff << block_first;
   wire [31:0] to_last = 32'hffffffff >> (5'd31 - block_last);
   wire [31:0] span = from_first & to_last;

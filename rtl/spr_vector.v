@@ -1,8 +1,9 @@
 // Vector unit: command decode, the predictor list, the CU state and the two
 // string queues. One command is taken from the CQ head per cycle, when both
 // queues have room, and a string writes its luma entry and its chroma share at
-// that edge. A finished CU and a CTU boundary wait in marker registers and ride
-// on the next string entry of each queue.
+// that edge, each only when it has elements or a marker to carry. A finished
+// CU and a CTU boundary wait in marker registers and ride on the next string
+// entry of each queue.
 module spr_vector (
   input  wire        clk,
   input  wire        rst,
@@ -359,8 +360,14 @@ module spr_vector (
   // string queues
   wire [ENTRY_BITS-1:0] luma_store [0:3];
   wire [ENTRY_BITS-1:0] chroma_store [0:3];
-  wire                  luma_write = take_string;
-  wire                  chroma_write = take_string;
+
+  // An empty entry would hold its pipe's beat register for a cycle, and on
+  // odd CU rows every chroma share is empty.
+  wire                  markers = mark_cu | mark_ctu;
+  wire                  luma_elements = (copy_length != 13'd0) | (literal_count != 13'd0);
+  wire                  chroma_elements = chroma_string_end != chroma_start;
+  wire                  luma_write = take_string & (luma_elements | markers);
+  wire                  chroma_write = take_string & (chroma_elements | markers);
 
   generate
     for (plane = 0; plane < 2; plane = plane + 1) begin : queue

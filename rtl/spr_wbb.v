@@ -7,7 +7,9 @@
 // Copies of the two oldest entries sit in registers of their own, so that the
 // store picks its write data from flops rather than through the ring.
 // Each word read is served by the youngest entry for the same word, found at
-// the read edge and read out of its entry in the cycle after.
+// the read edge and read out of its entry in the cycle after. A word that
+// arrives for the same macro address as the youngest entry replaces that
+// entry's data instead of taking an entry of its own.
 module spr_wbb #(
   parameter  PLANE = 0,
   parameter  LANES = 32,
@@ -18,7 +20,7 @@ module spr_wbb #(
   localparam NSW   = PLANE ? 2 : 3,
   localparam NP    = NSW + WPG,
   localparam NM    = 1 << MW,
-  localparam N     = PLANE ? 12 : 20
+  localparam N     = PLANE ? 12 : 24
 ) (
   input  wire               clk,
   input  wire               rst,
@@ -71,6 +73,7 @@ module spr_wbb #(
 
   wire [N-1:0] head_next = {head[N-2:0], head[N-1]};
   wire [N-1:0] tail_next = {tail[N-2:0], tail[N-1]};
+  wire [N-1:0] tail_last = {tail[0], tail[N-1:1]};
 
   // Entries
   wire [MW*N-1:0]  entry_macro;
@@ -98,6 +101,28 @@ module spr_wbb #(
   // Departures
   wire [1:0] depart    = {1'b0, leave[0]} + {1'b0, leave[1]};
   wire       step_over = leave[1] & ~leave[0];
+
+  // Rewrite of the youngest entry
+  // A beat that writes part of a word is often followed by one that writes
+  // the rest, and each word that it adds costs a drain slot. The youngest
+  // entry is rewritten in place only while at least five are held, so that it
+  // stays clear of the two oldest and of their copies at this edge whatever
+  // leaves.
+  reg  [MW-1:0] last_macro;
+  reg  [7:0]    last_addr;
+
+  wire          rewrite = arrive != 2'd0 && wbb_count > 5'd4 && first_macro == last_macro && first_addr == last_addr;
+  wire [1:0]    added = arrive - {1'b0, rewrite};
+
+  always @(posedge clk) begin
+    if (arrive == 2'd2) begin
+      last_macro <= in_macro[MW*WPG-1 -: MW];
+      last_addr <= in_addr[8*WPG-1 -: 8];
+    end else if (arrive == 2'd1) begin
+      last_macro <= first_macro;
+      last_addr <= first_addr;
+    end
+  end
 
   // Head copies
   localparam WW = MW + 8 + 128;
@@ -181,7 +206,7 @@ module spr_wbb #(
   wire [WW-1:0] second_next = leave[0] & leave[1] ? order3 : (leave[0] | leave[1]) ? order2 : order1;
 
   // Entries after this edge, by departures
-  wire [5:0] total = {1'b0, wbb_count} + {4'd0, arrive};
+  wire [5:0] total = {1'b0, wbb_count} + {4'd0, added};
   wire [3:0] beyond;
 
   assign beyond[0] = total != 6'd0;
@@ -212,8 +237,8 @@ module spr_wbb #(
 
   // Entry loads
   for (p = 0; p < N; p = p + 1) begin : entry
-    wire take_first  = arrive != 2'd0 && tail[p];
-    wire take_second = arrive == 2'd2 && tail_next[p];
+    wire take_first  = arrive != 2'd0 && (rewrite ? tail_last[p] : tail[p]);
+    wire take_second = arrive == 2'd2 && (rewrite ? tail[p] : tail_next[p]);
     wire move        = step_over && head_next[p];
     wire gclk;
     reg  [MW-1:0] macro;
@@ -265,8 +290,8 @@ module spr_wbb #(
       wbb_count <= 5'd0;
     end else begin
       head <= advance(head, depart);
-      tail <= advance(tail, arrive);
-      wbb_count <= wbb_count + {3'd0, arrive} - {3'd0, depart};
+      tail <= advance(tail, added);
+      wbb_count <= wbb_count + {3'd0, added} - {3'd0, depart};
     end
   end
 
