@@ -61,13 +61,13 @@
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=overlap",
+      "+test=overlap,overlap_store",
       "+test=narrow",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=errors",
-      "+test=latency",
+      "+test=errors,unready_edge",
+      "+test=latency,left_rows",
       "+test=workload",
       "+test=registers"
     ]

@@ -964,13 +964,17 @@ module spr_tb;
     cycles(8);
   endtask
 
-  task automatic finish();
+  task automatic idle_checks(string when);
     if (errors == 0) begin
       drain();
-      check_errors("ERR at the end");
+      check_errors($sformatf("ERR at the end%s", when));
       check_counters();
-      axi_expect(REG_STATUS, 0, "STATUS when idle");
+      axi_expect(REG_STATUS, 0, $sformatf("STATUS when idle%s", when));
     end
+  endtask
+
+  task automatic finish();
+    idle_checks("");
     judge_latency();
     foreach (model.notes[i]) fail($sformatf("stimulus in a case that the interface leaves open: %s", model.notes[i]));
     if (latency_strings > 0) $display("FIGURE latency_cycles %0d", latency_worst);
@@ -1860,10 +1864,128 @@ module spr_tb;
     axi_expect(REG_STATUS, 0, "STATUS when idle again");
   endtask
 
+  // Each d stands in a CTU of its own: a literal CU at (0, 0), whose words are all in before
+  // the CU at (64, 0) copies over the whole of it with (-d, 0).
+  task automatic test_overlap_store();
+    int distances[4] = '{18, 24, 30, 40};
+    start_run();
+    foreach (distances[i]) begin
+      spr_track fill;
+      spr_track t;
+      longint span;
+      int beats;
+      if (i > 0) ctu();
+      cu(0, 0, 64, 64);
+
+      // The header waits here rather than by literals_first, whose driver lets a command
+      // pass literal words that have been stuck for eight cycles.
+      fill = literals(4096);
+      while (fill.accepted < 0 || fill.words_left > 0) @(negedge clk);
+      cu(64, 0, 64, 64);
+      t = copy(4096, -distances[i], 0);
+      drain();
+
+      // one beat a cycle
+      beats = t.item.beat_count(LUMA);
+      span = t.last_out[LUMA] - t.first_out[LUMA] + 1;
+      $display("FIGURE overlap_store_d%0d_cycles %0d", distances[i], span);
+      $display("FIGURE overlap_store_d%0d_beats %0d", distances[i], beats);
+      if (t.transfers[LUMA] != beats || span > beats)
+        fail($sformatf("copy with (-%0d, 0) beside a finished CU: %0d luma transfers in %0d cycles, %0d beats allowed",
+                       distances[i], t.transfers[LUMA], span, beats));
+    end
+  endtask
+
+  // Sixteen 32x32 CUs in Z order, each filled by 32 one-row strings from the left CTU.
+  // The unit takes one command a cycle, and the fifteen CU headers between the strings
+  // are commands too, so the luma transfers may take one cycle more for each of them.
+  task automatic test_left_rows();
+    longint first[2] = '{-1, -1};
+    longint last[2] = '{-1, -1};
+    longint moved[2] = '{0, 0};
+    longint span[2];
+    int strings = 0;
+    int headers = 0;
+    int base;
+    start_run();
+    literal_region(0, 0, 128, 128, 64, 400);
+    ctu();
+    drain();
+    base = tracks.size();
+
+    for (int c = 0; c < 16; c++) begin
+      int x = (c / 4 % 2) * 64 + (c % 2) * 32;
+      int y = (c / 8) * 64 + (c / 2 % 2) * 32;
+      cu(x, y, 32, 32);
+      if (c > 0) headers++;
+      for (int r = 0; r < 32; r++) begin
+        spr_track t = copy(32, -128, pick(-(y + r), 127 - (y + r)));
+        t.tag = 1;
+      end
+    end
+    drain();
+
+    // both planes over the window of these strings
+    for (int i = base; i < tracks.size(); i++)
+      if (tracks[i].tag == 1) begin
+        strings++;
+        for (int p = 0; p < 2; p++)
+          if (tracks[i].first_out[p] >= 0) begin
+            if (first[p] < 0 || tracks[i].first_out[p] < first[p]) first[p] = tracks[i].first_out[p];
+            if (tracks[i].last_out[p] > last[p]) last[p] = tracks[i].last_out[p];
+            moved[p] += tracks[i].item.elements(p);
+          end
+      end
+    for (int p = 0; p < 2; p++) span[p] = last[p] - first[p] + 1;
+    $display("left_rows: %0d strings, %0d luma samples in edges %0d to %0d, %0d chroma pairs in edges %0d to %0d",
+             strings, moved[LUMA], first[LUMA], last[LUMA], moved[CHROMA], first[CHROMA], last[CHROMA]);
+    $display("FIGURE left_rows_luma_cycles %0d", span[LUMA]);
+    $display("FIGURE left_rows_chroma_cycles %0d", span[CHROMA]);
+    $display("FIGURE left_rows_luma_pixels_per_cycle %.3f", real'(moved[LUMA]) / real'(span[LUMA]));
+    $display("FIGURE left_rows_chroma_samples_per_cycle %.3f", 2.0 * real'(moved[CHROMA]) / real'(span[CHROMA]));
+    if (span[LUMA] > strings + headers)
+      fail($sformatf("%0d one-beat left-CTU strings and %0d CU headers took %0d luma cycles", strings, headers,
+                     span[LUMA]));
+    if (span[CHROMA] > span[LUMA])
+      fail($sformatf("chroma of the left-CTU strings took %0d cycles, luma %0d", span[CHROMA], span[LUMA]));
+  endtask
+
+  // ERR after one string whose sources lie partly in unbuilt pixels of the current CTU and
+  // partly past its right edge. Its pixels are undefined but must still leave, each once and
+  // in its beat, so the model marks them unknown and checks their positions only.
+  task automatic unready_edge_case(int x, int y, int w, int h, int l, int vx, int vy, string name);
+    bit [31:0] data;
+    cu(x, y, w, h);
+    void'(copy(l, vx, vy));
+    drain();
+    axi_read(REG_ERR, data);
+    $display("FIGURE unready_edge_err_%s %0d", name, data);
+    if (data != 32'h60 || model.errors != 7'h60)
+      fail($sformatf("CU (%0d, %0d) %0dx%0d, copy of %0d with (%0d, %0d): ERR %h, expected 60 (model %h)", x, y, w, h,
+                     l, vx, vy, data[7:0], model.errors));
+    clear_errors();
+  endtask
+
+  task automatic test_unready_edge();
+    start_run();
+    ctu();
+    unready_edge_case(0, 120, 8, 8, 8, 125, -7, "8x8");
+    unready_edge_case(64, 112, 64, 8, 64, 50, -8, "64x8");
+
+    // valid traffic afterwards
+    ctu();
+    literal_cu(0, 0, 64, 64, 200);
+    cu(64, 0, 64, 64);
+    random_strings(60, 200, 40);
+    drain();
+  endtask
+
 
   initial begin
     string name;
+    string names[$];
     int seed;
+    int start;
     seed = 1;
     if (!$value$plusargs("test=%s", name)) name = "review";
     void'($value$plusargs("seed=%d", seed));
@@ -1871,20 +1993,34 @@ module spr_tb;
     test_name = name;
     rng = rng ^ (64'(seed) * 64'hD1B54A32D192ED03);
     void'(random32());
-    case (name)
-      "review": test_review();
-      "random": test_random();
-      "overlap": test_overlap();
-      "narrow": test_narrow();
-      "backpressure": test_backpressure();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      "errors": test_errors();
-      "latency": test_latency();
-      "workload": test_workload();
-      "registers": test_registers();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
+    // One run can hold several tests, named with commas between them, each
+    // from its own reset and with the idle checks after it
+    start = 0;
+    for (int k = 0; k <= name.len(); k++)
+      if (k == name.len() || name[k] == ",") begin
+        names.push_back(name.substr(start, k - 1));
+        start = k + 1;
+      end
+    foreach (names[n]) begin
+      if (n > 0) idle_checks($sformatf(" of %s", names[n - 1]));
+      case (names[n])
+        "review": test_review();
+        "random": test_random();
+        "overlap": test_overlap();
+        "narrow": test_narrow();
+        "backpressure": test_backpressure();
+        "reset_core": test_reset_core();
+        "reset_axi": test_reset_axi();
+        "errors": test_errors();
+        "latency": test_latency();
+        "workload": test_workload();
+        "registers": test_registers();
+        "overlap_store": test_overlap_store();
+        "left_rows": test_left_rows();
+        "unready_edge": test_unready_edge();
+        default: fail($sformatf("unknown test %s", names[n]));
+      endcase
+    end
     finish();
   end
 
