@@ -10,7 +10,8 @@ SIM_BINARY := $(SIM_DIR)/obj/Vspr_tb
 SIM_PERIOD_NS ?= 0.952
 
 # Runs by name; a run's plusargs are +test=NAME unless given here
-SIM_RUNS := review random-1 random-2 overlap narrow backpressure reset_core reset_axi errors latency workload registers
+SIM_RUNS := review random-1 random-2 overlap narrow backpressure reset_core reset_axi errors latency workload registers \
+  overlap_store left_rows unready_edge
 sim_args_random-1 := +test=random +seed=1
 sim_args_random-2 := +test=random +seed=2
 sim_args = $(or $(sim_args_$(1)),+test=$(1))
