@@ -204,8 +204,8 @@ Predictor list
   below the number of entries selects that entry, which then moves to the
   front. An explicit vector that equals an entry moves that entry to the
   front; any other explicit vector is inserted at the front, and the last
-  entry drops out when the list is full. An index at or beyond the number of
-  entries raises ``ERR.PRED_INDEX``.
+  entry drops out when the list is full. A string that uses an index at or
+  beyond the number of entries raises ``ERR.PRED_INDEX``.
 
 Literals
 --------
@@ -257,7 +257,8 @@ the edge that accepted its command. The bound holds when the string is not
 queued behind an earlier string's beats, both east readies stay high, its
 literal words were accepted before its command, and its first beat meets no
 overlap stall (a source word written by one of the two beats just before it
-and not served by the history). The unit reaches 12 cycles in that case.
+and not served by the history). The unit takes 12 cycles in that case, or 13
+when the first beat needs two reads of one macro.
 
 Strings whose sources lie in the left CTU move 32 luma pixels per cycle, and
 their chroma 8 pairs (16 samples) per cycle, in CUs of width 32 or 64. A
@@ -265,7 +266,8 @@ source inside the current CU that trails its destination by ``d`` pixels in
 the CU's scan order (vector (-d, 0), or (0, -1) in a ``d``-wide CU, and the
 like) moves a full beat per cycle for any ``d`` from 1 to 64. Where the source
 of a row starts outside the CU (vector (-d, 0) at the start of each row), the
-part outside is read from the store, in beats cut at the CU's edge.
+part outside is read from the store, in beats cut at the CU's edge. Such a
+beat takes two issue cycles when it needs two reads of one macro.
 
 Errors
 ------
@@ -289,7 +291,8 @@ that is dropped still consumes its literal words.
      - string with no current CU
      - string dropped
    * - ``PRED_INDEX``
-     - index at or beyond the number of entries, or above 11
+     - index that the string uses (``L > 0``, bit 26 clear) at or beyond
+       the number of entries, or above 11
      - string dropped, list unchanged
    * - ``PAST_CU``
      - ``p + L + K`` beyond the CU's pixel count
@@ -308,9 +311,12 @@ so later copies of them are undefined too.
 A dropped string is otherwise handled like a valid one. Its scan position
 advances by ``L + K``, so every later string of a CU that was overrun is
 dropped too, and it updates the predictor list unless it raised
-``PRED_INDEX``. One string can raise several flags. Without a current CU, a
-string keeps the size and scan position of the last CU (a 4x4 CU at the
-origin after a core reset) for its chroma word count. A CU is marked rebuilt
+``PRED_INDEX``. One string can raise several flags. A dropped string raises
+no ``SRC_RANGE`` or ``SRC_UNREADY``, and a string without a current CU raises
+no ``PAST_CU``. Without a current CU, a string keeps the size and scan
+position of the last CU with a valid header (a 4x4 CU at the origin after a
+core reset) for its chroma word count, and advances that position by
+``L + K``. Both are kept across CTU boundaries. A CU is marked rebuilt
 only when it took at least one string.
 
 When a register write and a core event meet in one cycle, the write acts
@@ -365,7 +371,9 @@ counter clears it.
      - 0
      - ``[0] BUSY`` (a command, beat or east transfer pending),
        ``[15:8]`` command FIFO level, ``[23:16]`` luma literal FIFO level,
-       ``[31:24]`` chroma literal FIFO level
+       ``[31:24]`` chroma literal FIFO level. The literal levels leave out
+       the up to six words per plane already moved to the literal window,
+       which takes words ahead of their string's command.
    * - 0x00C
      - ``ERR``
      - W1C
@@ -376,25 +384,27 @@ counter clears it.
      - ``STRINGS``
      - RO, write clears
      - 0
-     - strings decoded
+     - strings taken, dropped ones included
    * - 0x014
      - ``LUMA_BEATS``
      - RO, write clears
      - 0
-     - luma beats issued
+     - luma beats that send a transfer
    * - 0x018
      - ``CHROMA_BEATS``
      - RO, write clears
      - 0
-     - chroma beats issued
+     - chroma beats that send a transfer
    * - 0x01C
      - ``STALLS``
      - RO, write clears
      - 0
-     - cycles in which a luma beat waited at issue
+     - cycles in which a luma beat waited at issue, including the extra
+       issue cycle of a beat that reads one macro twice
 
-Counters wrap at 2^32. A read of a register and a core event in the same
-cycle return the value before the event.
+Bits without a field read 0 and ignore writes. Counters wrap at 2^32. A read
+of a register and a core event in the same cycle return the value before the
+event.
 
 The slave serves one transaction at a time. A write is taken when both its
 address and its data have arrived, and a read when its address has arrived.
@@ -441,21 +451,25 @@ Core reset (``rst_n``)
   E0 and then lost with the rest of the pipe. From E0 + 1 the whole core
   domain is in reset: the FIFOs, the predictor list, the CU state, both pipes,
   the output queues and the registers ``CTRL``, ``ERR`` and the counters. The
-  sample store is not cleared. Let R0 be the first edge that samples
-  ``rst_n`` high again. The logic runs from R0 + 1, the readies are high
-  after R0 + 1, and the first transfer can be taken at R0 + 2.
+  sample store is not cleared. Until the first CTU boundary after the reset,
+  the samples of the left CTU are undefined. Let R0 be the first edge that
+  samples ``rst_n`` high again. The logic runs from R0 + 1, the readies are
+  high after R0 + 1, and the first transfer can be taken at R0 + 2.
 
 AXI reset (``s_axi_aresetn``)
   Let A0 be the first ``s_axi_aclk`` edge that samples it low. At A0 the
   slave's ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
   fall. From the next ``s_axi_aclk`` edge the slave is in reset, and a
-  transaction in flight is dropped without a response. No register changes
-  and the core traffic goes on. After release, ``awready``, ``wready`` and
-  ``arready`` rise one ``s_axi_aclk`` cycle after the first edge that samples
-  ``s_axi_aresetn`` high.
+  transaction in flight is dropped without a response. A write taken before
+  A0 may already have landed. The reset itself changes no register, and the
+  core traffic goes on. After release, ``awready``, ``wready`` and ``arready`` rise one
+  ``s_axi_aclk`` cycle after the first edge that samples ``s_axi_aresetn``
+  high.
 
 A core reset while a transaction is in flight
-  The slave keeps a request that it has taken, and keeps its readies low,
-  until the core domain has left reset. It then applies the request and
-  answers it, so a write lands in the register's reset value and a read
-  returns the value after reset.
+  The registers apply a request at any core edge up to E0, and the slave
+  then answers it, during the reset if need be. The slave keeps any other
+  request that it has taken, and keeps its readies low, until the core
+  domain has left reset. It then applies the request and answers it, so a
+  write lands in the register's reset value and a read returns the value
+  after reset.

@@ -123,8 +123,7 @@ old-word reads leave the banks of its earlier rows free for write-back. A
 source row that runs from the left CTU into the current one is read as word
 columns 0 to 15 of a virtual double row, columns 0 to 7 in the left slot.
 
-``LANES`` is the top-level parameter. At 16 lanes the chroma pipe has 4 lanes,
-and the ports keep their widths.
+``LANES`` is the top-level parameter and must be 32.
 
 Store slots
 -----------
