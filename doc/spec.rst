@@ -140,8 +140,10 @@ Vector unit
 
 The vector unit decodes one command per cycle. For a string it resolves the
 vector, updates the predictor list and the scan position, and writes one
-entry into each pipe's string queue. A command is consumed only when both
-queues have room. The next string entry also carries the CU that ended
+entry into each pipe's string queue whose share has elements or a marker to
+carry. A command is consumed only when both queues have room. An empty entry
+would hold the pipe's beat register for a cycle, and on odd CU rows every
+chroma share is empty. The next string entry also carries the CU that ended
 before it and whether a CTU boundary came first, so that each pipe updates
 its rebuilt map in order with its strings and without a cycle of its own.
 
@@ -303,6 +305,21 @@ edge, since reads always go first. The buffer forwards the youngest matching
 entry. Issue counts the words of the beats in flight and holds a beat that
 could overflow the buffer.
 
+A word that arrives for the same macro address as the youngest entry
+rewrites that entry, as long as at least five entries are held, so that it
+stays clear of the two oldest. This matters for a (-d, 0) copy beside a
+finished CU of the current CTU. The word under the CU's edge is written by
+the store beat and again by the history beat after it, and the store beat's
+reads leave only one or two banks free for write-back. Without the rewrite
+each row would add five words against about four drain slots. The luma
+buffer holds 24 words, which covers the backlog and the words in flight at
+d = 40 (about 21), so that such copies move one beat per cycle for d from 1
+to 48. From d = 49 to 63 a row's store beat reads one macro twice and takes
+two issue cycles. At d = 64 the whole row is read from the store, and the
+reads of its two beats leave two banks a cycle for its four words, so the
+copy takes about 1.4 cycles a beat (184 cycles for 128 beats in the
+testbench's overlap_store case shape).
+
 Output credits
 ~~~~~~~~~~~~~~
 
@@ -315,7 +332,7 @@ Size
 
 The first synthesis of the whole design at ``LANES = 32`` gave 128,279 cells
 with 26,725 flops, against the estimate of about 80,000 placed instances. The
-netlist at RTL freeze has 124,747 cells (``make synth``, slow-corner RVT and
+netlist of release 1.2 has 126,809 cells (``make synth``, slow-corner RVT and
 LVT libraries), split as follows.
 
 .. list-table::
@@ -325,43 +342,43 @@ LVT libraries), split as follows.
      - Cells
      - Flops
    * - Luma pipe (``u_luma``)
-     - 83,209
-     - 17,216
+     - 85,356
+     - 17,857
    * - of which merge and history select
-     - 32,421
+     - 31,962
      - 4,060
    * - of which write-back buffer
-     - 13,723
-     - 3,533
+     - 15,670
+     - 4,164
    * - of which store, snapshot and read registers
-     - 11,925
-     - 2,825
+     - 12,653
+     - 2,833
    * - of which address generation and issue
-     - 11,328
-     - 2,267
+     - 11,020
+     - 2,269
    * - of which alignment
-     - 8,370
+     - 8,600
      - 1,537
    * - of which output queue
-     - 4,858
+     - 4,869
      - 2,994
    * - Chroma pipe (``u_chroma``)
-     - 35,960
-     - 9,745
+     - 35,870
+     - 9,761
    * - Vector unit
-     - 2,547
+     - 2,581
      - 1,113
    * - Intake, registers, AXI slave, reset, top
-     - 3,031
+     - 3,002
      - 661
    * - Total
-     - 124,747
-     - 28,735
+     - 126,809
+     - 29,392
 
 The design is off the estimate at 32 lanes, and it is neither padded nor cut.
 Most of the excess is the price of a pipe that never stalls after issue: each
 pipe keeps the last six merged groups for forwarding, a write-back buffer of
-20 (luma) and 12 (chroma) words with a look-up for every word read, ten output
+24 (luma) and 12 (chroma) words with a look-up for every word read, ten output
 queue entries and a 96:1 history select for every lane. ``LANES`` stays at
 32, because 16 lanes halve the left-CTU rate below the 32 pixels per cycle
 that the block must reach, and because at 16 lanes a chroma beat would be half
