@@ -5,12 +5,15 @@ TOP := spr_recon
 BUILD := build
 
 # Variants
-# The released block builds in build/. A derivative (VARIANT=compact) lays out
-# the same netlist from its own settings (flow/compact.tcl) into a folder of
-# its own, so that both can build side by side.
-VARIANT ?=
-# PNR_VARIANT is exported empty for the released block, so that a value left
-# in the shell cannot give its layout a derivative's settings.
+# Release 1.2 is the low-power RTL (VARIANT=lp, the default), laid out from
+# its own netlist into build/lp. VARIANT= gives the RTL without the define,
+# which builds for simulation and synthesis only. Releases 1.0 and 1.1, and
+# the compact derivative (VARIANT=compact), were laid out from that RTL before
+# it took the mends of release 1.2; their layouts, ECOs and checksum checks
+# build at commit 58e55cf.
+VARIANT ?= lp
+# PNR_VARIANT is exported with the variant, so that a value left in the shell
+# cannot give a layout another variant's settings.
 export PNR_VARIANT := $(VARIANT)
 # The released RTL, netlist and simulation unless a variant sets its own
 RTL_DEFINES :=
@@ -42,7 +45,16 @@ RTL_DEFINES := SPR_LOW_POWER
 SYNTH_DIR := $(LAYOUT_BUILD)/synth
 SIM_DIR := $(LAYOUT_BUILD)/sim
 else
-$(error unknown VARIANT '$(VARIANT)': leave it empty or give compact or lp)
+$(error unknown VARIANT '$(VARIANT)': give lp, compact or leave it empty)
+endif
+
+# Goals of the RTL without the define, and of the compact derivative, at
+# this commit
+ifneq ($(VARIANT),lp)
+HEAD_GOALS := help libset sim sim-build sim-% synth signoff-function coverage-toggle coverage-toggle-fails
+ifneq ($(filter-out $(HEAD_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error $(filter-out $(HEAD_GOALS),$(or $(MAKECMDGOALS),all)) for VARIANT=$(VARIANT): only $(HEAD_GOALS) build here; the layouts of releases 1.0 and 1.1 and of the compact derivative build at commit 58e55cf)
+endif
 endif
 PNR_DIR := $(LAYOUT_BUILD)/pnr
 CHECK_DIR := $(LAYOUT_BUILD)/checks
@@ -159,27 +171,31 @@ coverage-toggle-fails: scripts/toggle_coverage.py
 check-fails-parallel:
 	$(MAKE) --no-print-directory -j 3 check-fails
 
-# What CI runs on every landing. The released RTL is held by its netlist,
-# which must stay release 1.0's byte for byte, so releases 1.0, 1.1 and the
-# compact derivative rebuild from it as released (their whole runs are make
-# signoff's, with VARIANT=compact for the derivative). The low-power RTL gets
-# the sign-off groups that need only the sources, side by side with its layout
-# through detailed routing, early sign-off and the routed gate. Each lane stops
-# at its first failure.
-CI_RELEASED_STEPS ?= synth-released synth-released-fails
+# What CI runs on every landing: release 1.2's sign-off groups that need only
+# the sources, and every testbench run of the RTL without the define, side by
+# side with release 1.2's layout through detailed routing, early sign-off,
+# the routed gate and the proof of the routed netlist against the RTL. Each
+# lane stops at its first failure.
+CI_PLAIN_STEPS ?= plain-sim
 CI_FUNCTION_STEPS ?= lp-signoff-function
-CI_LAYOUT_STEPS ?= lp-place lp-signoff-early lp-check-floorplan lp-route lp-route-gate-flow
+CI_LAYOUT_STEPS ?= lp-place lp-signoff-early lp-check-floorplan lp-route lp-route-gate-flow lp-equiv-final-flow
 
-# The library set comes first, then both netlists side by side, ahead of
-# the lanes.
+# The library set and the netlist come first, ahead of the lanes.
 ci:
-	@[ -z "$(VARIANT)" ] || { echo "ci: runs the released netlist and the low-power release itself, without VARIANT"; exit 1; }
+	@[ "$(VARIANT)" = lp ] || { echo "ci: runs release 1.2 and the RTL without the define itself, without VARIANT"; exit 1; }
 	$(MAKE) --no-print-directory libset
-	$(MAKE) --no-print-directory -j 2 $(SYNTH_NETLIST) lp-synth
-	bash scripts/run_steps.sh --lanes "$(CI_RELEASED_STEPS)" "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
+	$(MAKE) --no-print-directory synth
+	bash scripts/run_steps.sh --lanes "$(CI_PLAIN_STEPS)" "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
+
+# The RTL without the define
+.PHONY: plain-sim
+plain-sim:
+	@$(MAKE) --no-print-directory VARIANT= sim
 
 # Release 1.0's netlist, from which releases 1.0 and 1.1 and the compact
-# derivative are laid out (sha256 of build/synth/spr_recon.v, as released)
+# derivative are laid out (sha256 of build/synth/spr_recon.v, as released).
+# The RTL without the define no longer gives it, so these checks pass at
+# commit 58e55cf and are in no build or CI run here.
 RELEASED_NETLIST_SHA256 := 0d68e631566d85de33fea4d69f48ff1fc1c8c9404e3dfe97875f646494d46429
 LP_NETLIST := $(BUILD)/lp/synth/spr_recon.v
 
@@ -191,20 +207,20 @@ released_netlist = sum=$$(sha256sum < $(1) | cut -d' ' -f1); \
   else echo "synth-released: $(1) has sha256 $$sum, not release 1.0's"; false; fi
 
 synth-released: $(SYNTH_NETLIST)
-	@[ -z "$(VARIANT)" ] || { echo "synth-released: for the released RTL only, without VARIANT"; exit 1; }
+	@[ -z "$(VARIANT)" ] || { echo "synth-released: for the released RTL only, with VARIANT="; exit 1; }
 	@$(call released_netlist,$(SYNTH_NETLIST))
 
 # The same comparison must refuse the low-power netlist
 synth-released-fails:
-	@[ -z "$(VARIANT)" ] || { echo "synth-released-fails: without VARIANT"; exit 1; }
+	@[ -z "$(VARIANT)" ] || { echo "synth-released-fails: with VARIANT="; exit 1; }
 	@$(MAKE) --no-print-directory VARIANT=lp synth > /dev/null
 	@if $(call released_netlist,$(LP_NETLIST)); then \
 	  echo "synth-released-fails: the low-power netlist passed as release 1.0's"; exit 1; \
 	else echo "synth-released-fails: the low-power netlist was refused"; fi
 
-# Targets of a derivative from the released block's command line. CI's
-# layout lane takes the low-power flow through detailed routing and judges the
-# routed layout before the hold ECO.
+# Targets of one variant from any command line. CI's layout lane takes the
+# low-power flow through detailed routing and judges the routed layout before
+# the hold ECO.
 compact-%:
 	@$(MAKE) --no-print-directory VARIANT=compact $*
 
@@ -217,16 +233,21 @@ compact-route-gate-flow:
 lp-route-gate-flow:
 	@$(MAKE) --no-print-directory VARIANT=lp LAYOUT_DIR=$(BUILD)/lp/pnr route-gate
 
-# Targets that serve releases 1.0 and 1.1 only, and would write their files
+# The routed netlist before the hold ECO, the last of CI's layout lane
+lp-equiv-final-flow:
+	@$(MAKE) --no-print-directory VARIANT=lp LAYOUT_DIR=$(BUILD)/lp/pnr EQUIV_FINAL_DIR=$(BUILD)/lp/equiv-final-flow equiv-final
+
+# Targets that serve releases 1.0 and 1.1 only, at commit 58e55cf
 ifneq ($(VARIANT),)
 layout-image eco-map handoff-1.0 views-compare views-compare-fails eco-agreement: release-only
 
 .PHONY: release-only
 release-only:
-	@echo "$(MAKECMDGOALS): for the released block only, not for VARIANT=$(VARIANT)"; exit 1
+	@echo "$(MAKECMDGOALS): for releases 1.0 and 1.1, which build at commit 58e55cf"; exit 1
 endif
 
-# A derivative's views against release 1.1's (make handoff builds those)
+# Release 1.2's views against release 1.1's, which make handoff builds into
+# build/handoff at commit 58e55cf
 .PHONY: views-compare-1.1
 views-compare-1.1: scripts/compare_views.py
 	python3 scripts/compare_views.py $(BUILD)/handoff $(HANDOFF_DIR) --rst $(LAYOUT_BUILD)/views_compare_1.1.rst

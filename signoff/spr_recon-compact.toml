@@ -1,7 +1,8 @@
 # Sign-off configuration of spr_recon's compact derivative: release 1.0's
 # synthesized netlist laid out in the chip's smaller outline, with hold closed
 # by the ECO stage on its own routed layout. The outline, the hold margin and
-# every budget are in the included limits.
+# every budget are in the included limits. The netlist and layout build at
+# commit 58e55cf.
 name = "spr_recon-compact"
 include = "signoff/spr_recon-compact.limits.toml"
 design = "design.json"

@@ -1,6 +1,7 @@
 # Sign-off configuration of spr_recon, the one flat level: release 1.1, the hold
 # ECO on release 1.0's routed layout. The synthesized netlist is release 1.0's,
-# so equiv and rtl prove the ECO netlist against it and the RTL.
+# so equiv and rtl prove the ECO netlist against it and the RTL. Release 1.0's
+# netlist and both layouts build at commit 58e55cf.
 include = "signoff/spr_recon.limits.toml"
 design = "design.json"
 patience = 3
