@@ -1,4 +1,4 @@
-# spr_recon hold ECO on the routed release 1.0 layout
+# spr_recon hold ECO on a routed layout
 
 # The plan's delay buffers go into free sites beside their load pins while
 # every cell of the start layout stays locked, then the changed nets are
@@ -138,6 +138,6 @@ write_verilog -remove_cells $physical $eco_dir/final.v
 
 set report [open $eco_reports/7_route_timing.rpt w]
 puts $report "Router violations: $router_violations\n"
-puts $report "Hold ECO on release 1.0: $added buffers before [llength $rows] pins, [dict size $touched] nets routed again"
+puts $report "Hold ECO: $added buffers before [llength $rows] pins, [dict size $touched] nets routed again"
 close $report
 puts "ECO: router violations $router_violations, [expr {[clock seconds] - $start}] s"
