@@ -331,3 +331,37 @@ run record "Power recovery".
        low-power RTL; the compact lane left CI for ``make VARIANT=compact
        signoff``.
      - ``make ci`` on a clean clone with an empty HOME (README, CI)
+
+Mends review
+------------
+
+The three mends of release 1.2 (Luing-SPR specification, Write-back buffer
+and Vector unit) were read against the specification and the RTL change,
+and each case was worked through in simulation of both builds, with the
+reference model judging data and ``ERR``, and a scratch monitor of the
+write-back buffer's ring, head copies and count bound into it. That reading
+found no data or flag fault and gave the two cases below (G1, G2). The runs
+are in the run record "Release 1.2 mends".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 40 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1. The specification's table of plane sizes still gave 20 luma
+       write-back entries after the buffer grew to 24.
+     - low
+     - The table gives 24.
+     - The specification, Planes
+   * - G2. A (-d, 0) copy beside a finished CU of the current CTU: the
+       chroma pipe takes 170 cycles for 160 beats at d = 33 to 46, and 230
+       for a bound of 192 at d = 49 to 62 (189 and 251 before the mends).
+       A chroma slot has two banks, so a beat that reads two words of the
+       current slot leaves none for write-back and the 12-word buffer fills.
+     - low
+     - None. The luma pipe takes 192 and 256 cycles in those cases, so the
+       string keeps luma's pace, and the interface's rate is the string's.
+     - Run record "Release 1.2 mends" (a scratch sweep of every d)

@@ -107,7 +107,7 @@ elements, with these constants.
      - 8
      - 4
    * - Write-back buffer entries
-     - 20
+     - 24
      - 12
    * - Output queue entries
      - 10
