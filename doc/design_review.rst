@@ -325,11 +325,10 @@ run record "Power recovery".
    * - F5. CI would pass its time aim with a third synthesis, function
        group and layout lane.
      - medium
-     - The released RTL is held in CI by ``synth-released`` (release 1.0's
-       netlist byte for byte, and its planted refusal of the low-power
-       netlist); the function group and the layout lane run on the
-       low-power RTL; the compact lane left CI for ``make VARIANT=compact
-       signoff``.
+     - The function group and the layout lane run on the low-power RTL,
+       and the RTL without the define gets every testbench run; the
+       compact lane left CI for the derivative's whole sign-off (at commit
+       58e55cf).
      - ``make ci`` on a clean clone with an empty HOME (README, CI)
 
 Mends review

@@ -198,7 +198,9 @@ A source inside the current CU with ``d <= 0`` raises ``SRC_UNREADY``, and
 one in the current CTU outside the current CU must lie in a finished CU. Each
 pipe keeps a rebuilt map of 32 x 32 bits, one per 4 x 4 luma block (2 x 2
 chroma block). The blocks of a CU are set when the next string after the CU
-is taken, and a CTU boundary clears the map.
+is taken, and a CTU boundary clears the map. Issue reads the map for the
+part of a beat's source that lies in the current CTU, also when the rest of
+the beat runs past the CTU's right edge and raises ``SRC_RANGE``.
 
 Literal beats take their elements from the literal window, which holds up to
 six words of the current string. A beat issues only when all its literals
@@ -567,21 +569,21 @@ The chip's power budget for two units per core pair is tight in a fanless TV,
 so release 1.2 lowers the block's power at the same 1.05 GHz, outline, pins
 and function, and takes release 1.1's place in the chip. It is the first
 change to the RTL since the freeze, and the power report of release 1.1 is
-its reason. It builds with ``make VARIANT=lp`` into ``build/lp``, is signed
-off by ``signoff/spr_recon-lp.toml``, and its power record is the run record
-"Power recovery".
+its reason. It builds with ``make`` (``VARIANT=lp``, the default) into
+``build/lp``, is signed off by ``signoff/spr_recon-lp.toml``, and its power
+record is the run record "Power recovery".
 
 The RTL setting
 ~~~~~~~~~~~~~~~
 
 The change is chosen by one define of the RTL, ``SPR_LOW_POWER``, which the
 variant's design file (``designs/spr_recon-lp.json``) and its synthesis,
-simulation and equivalence runs set. Without it the sources are the released
-RTL: they synthesize to release 1.0's netlist byte for byte, which
-``make synth-released`` checks against the released checksum, so releases
-1.0, 1.1 and compact 1.0 rebuild from the same sources to their released
-GDS. The top stays ``spr_recon`` with the same ports, and the testbench is
-the released one.
+simulation and equivalence runs set. Without it the sources give the
+released logic with release 1.2's three mends (Write-back buffer, Vector
+unit, and the rebuilt map's check in Beats), which both builds carry, so
+releases 1.0, 1.1 and compact 1.0 rebuild to their released netlist and GDS
+at commit 58e55cf only. The top stays ``spr_recon`` with the same ports,
+and both builds run the same testbench.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~

@@ -387,3 +387,25 @@ utilization of the core.
      -
      -
      - ``power.rst``
+   * - lp-2
+     - 126,809 (low-power RTL with the mends)
+     - placed, routed, hold ECO, GDS in release 1.0's floorplan
+     - -32.5 placed, +29.4 after the tree, +22.8 routed, +31.35 after the ECO
+     - 0
+     - +5.9 routed, +12.63 after the ECO
+     - 1,557 edges over adjusted capacity after repair, none over full
+     - 0 router
+     - 42,898 um2, 72%
+     - ``mends.rst``
+   * - ci-f4b622c
+     - as lp-2
+     - ``bash .ci/run`` on a clean clone of commit f4b622c, empty HOME:
+       "ci: 8 passed, 0 failed" in 2,470 s, beside a layout build of the
+       same sources and our own clock and phase-window checks
+     - +22.8 routed (routed gate)
+     - 0
+     - +5.9
+     -
+     - 0 router
+     -
+     - ``mends.rst``

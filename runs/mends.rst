@@ -147,3 +147,39 @@ floorplan, as lp-1 was.
 
 The placed miss is closed by repair at the tree stage, as in every trial of
 this floorplan.
+
+CI of release 1.2
+-----------------
+
+The layout lane of CI had ended at the routed gate since it took the
+low-power flow, so no landing proved a netlist of the CI flow equal to the
+RTL. It ends again with that proof, now of release 1.2's routed netlist
+before the hold ECO (``make lp-equiv-final-flow``). The released-netlist lane
+left CI with releases 1.0 and 1.1, whose netlist the mended RTL no longer
+gives, and the RTL without the define is held in CI by every testbench run
+instead.
+
+Run ci-f4b622c, ``bash .ci/run`` on a clean clone of commit f4b622c with an
+empty HOME, ended "ci: 8 passed, 0 failed" in 2,470 s, beside a layout
+build of the same sources and our own clock and phase-window checks. The
+proof ended EQUIVALENT (exit 0) in 90 s.
+
+.. list-table:: Run ci-f4b622c, step times
+   :header-rows: 1
+
+   * - Lane
+     - Step
+     - Time (s)
+   * - (before the lanes)
+     - library set, release 1.2's netlist
+     - 76
+   * - plain
+     - ``plain-sim``
+     - 20
+   * - function
+     - ``lp-signoff-function``
+     - 2,394
+   * - layout
+     - ``lp-place``, ``lp-signoff-early``, ``lp-check-floorplan``,
+       ``lp-route``, ``lp-route-gate-flow``, ``lp-equiv-final-flow``
+     - 149, 1,066, 293, 385, 45, 90
