@@ -1866,8 +1866,11 @@ module spr_tb;
 
   // Each d stands in a CTU of its own: a literal CU at (0, 0), whose words are all in before
   // the CU at (64, 0) copies over the whole of it with (-d, 0).
+  // At d = 64 each row is read wholly from the store, for which the interface
+  // gives no rate. The reads then leave too few banks for write-back, so the
+  // buffer fills and issue must hold beats until it has room.
   task automatic test_overlap_store();
-    int distances[4] = '{18, 24, 30, 40};
+    int distances[5] = '{18, 24, 30, 40, 64};
     start_run();
     foreach (distances[i]) begin
       spr_track fill;
@@ -1890,9 +1893,29 @@ module spr_tb;
       span = t.last_out[LUMA] - t.first_out[LUMA] + 1;
       $display("FIGURE overlap_store_d%0d_cycles %0d", distances[i], span);
       $display("FIGURE overlap_store_d%0d_beats %0d", distances[i], beats);
-      if (t.transfers[LUMA] != beats || span > beats)
+      if (t.transfers[LUMA] != beats || distances[i] < 64 && span > beats)
         fail($sformatf("copy with (-%0d, 0) beside a finished CU: %0d luma transfers in %0d cycles, %0d beats allowed",
                        distances[i], t.transfers[LUMA], span, beats));
+    end
+
+    // A copy from the finished CU above, three pixels to the left. Its reads leave too few
+    // banks for write-back, so issue holds beats for room in the write-back buffer. The
+    // next CTU copies the CU back from the left CTU, which reads every word it wrote.
+    begin
+      spr_track fill;
+      spr_track t;
+      ctu();
+      cu(0, 0, 64, 64);
+      fill = literals(4096);
+      while (fill.accepted < 0 || fill.words_left > 0) @(negedge clk);
+      cu(0, 64, 64, 64);
+      t = copy(4096, -3, -64);
+      drain();
+      $display("FIGURE overlap_store_above_cycles %0d", t.last_out[LUMA] - t.first_out[LUMA] + 1);
+      ctu();
+      cu(0, 64, 64, 64);
+      void'(copy(4096, -128, 0));
+      drain();
     end
   endtask
 
