@@ -1,5 +1,5 @@
-# Release 1.1: the hold ECO on the routed release 1.0 layout, and the compact
-# derivative's hold ECO on its own routed layout (VARIANT=compact)
+# The hold ECO on a routed layout: release 1.2's on its own, as release 1.1's
+# on release 1.0's and the compact derivative's on its own at commit 58e55cf
 #
 #   before.spef, before/   the routed layout extracted and timed in every
 #                          session of the round (OpenROAD's extractor and timer,
@@ -9,9 +9,10 @@
 #   final.spef, after/     the ECO layout extracted and timed the same way
 #   final.gds              its GDS
 #
-# eco-targets judges the ECO layout's tables against release 1.1's targets;
-# eco-targets-fails must see the 1.0 tables fail them. eco-agreement compares
-# the round's timing of a layout with a sign-off run's, end by end.
+# eco-targets judges the ECO layout's tables against release 1.1's targets,
+# which release 1.2 keeps; eco-targets-fails must see a short hold and a
+# planted phase-window miss fail them. eco-agreement compares the round's
+# timing of a layout with a sign-off run's, end by end.
 
 ECO_CPUS ?= 0-14
 ECO_EXTRACT_THREADS ?= 4
@@ -53,15 +54,31 @@ $(eval $(call route_step,eco_gds,PNR_DIR=$(ECO_DIR) PNR_LIBSET=$(LIBSET) $(PYTHO
 eco-targets: $(ECO_DIR)/after/sessions.txt scripts/eco_targets.py
 	python3 scripts/eco_targets.py $(ECO_DIR)/after
 
-# The same targets must fail on the layout before the ECO
-eco-targets-fails: $(ECO_DIR)/before/sessions.txt scripts/eco_targets.py
+# The same targets must refuse the layout before the ECO for its short hold,
+# and a copy of the ECO layout's tables whose crossing hold with s_axi_aclk
+# 30 ps late at FF is planted 1 ps negative for the phase window. The window
+# is planted because a layout before the ECO can meet it on its own.
+ECO_TARGETS_PLANTED := $(ECO_DIR)/targets-planted
+
+eco-targets-fails: $(ECO_DIR)/before/sessions.txt $(ECO_DIR)/after/sessions.txt scripts/eco_targets.py
 	@python3 scripts/eco_targets.py $(ECO_DIR)/before > $(ECO_DIR)/targets_before.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|eco_targets)' $(ECO_DIR)/targets_before.log; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL  hold_ff' $(ECO_DIR)/targets_before.log \
-	    && grep -q '^FAIL  window_late_ff' $(ECO_DIR)/targets_before.log; then \
-	    echo "eco-targets-fails: the layout before the ECO was caught for its short hold and phase window"; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  hold_ff' $(ECO_DIR)/targets_before.log; then \
+	    echo "eco-targets-fails: the layout before the ECO was caught for its short hold"; \
 	  else \
-	    echo "eco-targets-fails: the layout before the ECO was not refused for its hold and window (exit $$status)"; exit 1; \
+	    echo "eco-targets-fails: the layout before the ECO was not refused for its hold (exit $$status)"; exit 1; \
+	  fi
+	@rm -rf $(ECO_TARGETS_PLANTED); mkdir -p $(ECO_TARGETS_PLANTED); \
+	  cp $(ECO_DIR)/after/*.tsv $(ECO_TARGETS_PLANTED)/; \
+	  sed -i 's/^worst\tmin\t.*/worst\tmin\t-1.0/' $(ECO_TARGETS_PLANTED)/late_ff.tsv; \
+	  ! cmp -s $(ECO_DIR)/after/late_ff.tsv $(ECO_TARGETS_PLANTED)/late_ff.tsv || { echo "eco-targets-fails: nothing planted"; exit 1; }; \
+	  python3 scripts/eco_targets.py $(ECO_TARGETS_PLANTED) > $(ECO_TARGETS_PLANTED)/targets.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|eco_targets)' $(ECO_TARGETS_PLANTED)/targets.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  window_late_ff' $(ECO_TARGETS_PLANTED)/targets.log \
+	    && [ "$$(grep -c '^FAIL' $(ECO_TARGETS_PLANTED)/targets.log)" -eq 1 ]; then \
+	    echo "eco-targets-fails: the planted phase-window miss was caught, and nothing else"; \
+	  else \
+	    echo "eco-targets-fails: the planted phase-window miss was not caught alone (exit $$status)"; exit 1; \
 	  fi
 
 # The round's timing against a sign-off run's, on the same layout

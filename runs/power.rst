@@ -315,9 +315,9 @@ When it was stopped, before it finished, it had passed size, design, structure,
 equiv, placement, rtl, bench, coverage, grid, crossings, gatesim (24 of 24
 items) and power (4 of 4 items: the 120 mW goal) (N/A: frozen,
 rebuilt, lock, antenna), and was still running the rest; stopped
-unfinished, it wrote no record and is not a sign-off. It
-must be made again, then the ``--release`` run from the commit that holds
-its record.
+unfinished, it wrote no record and is not a sign-off. Release 1.2 was then
+laid out again with three mends of the RTL (trial lp-2), and its whole
+sign-off run is in the run record "Release 1.2 mends".
 
 Our own checks in that build, one lane beside the sign-off command:
 
@@ -362,14 +362,10 @@ tried in this round.
 Still open
 ----------
 
-* ``clk`` insertion 332.4 ps and skew 49.9 ps against 300 ps and 40 ps,
-  listed (``check-clocks-lp``).
-* The core-reset simulation's ``cmd_ready``, listed as on the released
-  layouts (``gatesim-reset-core-lp``).
-* The routed-netlist proof's planted fault ends undecided on this layout,
-  listed (``equiv-final-fails-lp``).
-* The whole sign-off run with ``--record`` and the one with ``--release``
-  are still to be made; static IR drop and sign-off's own timing figures
-  of release 1.2 come with them.
+Trial lp-1's layout was replaced by trial lp-2's, whose open items are in
+the run record "Release 1.2 mends". Of this round's, two stay:
+
+* The routed-netlist proof's planted fault ends undecided on a resizer's
+  remap cell, listed (``equiv-final-fails-lp``).
 * The registers that keep their clock (specification, Release 1.2: power
   recovery) were not gated in this release.
