@@ -6,99 +6,58 @@ decoder on its west edge and the loop filter on its east edge, and the chip
 reaches its registers over AXI4-Lite on the north edge. These notes give
 what the chip needs to place it, clock it, reset it, power it and test it.
 Ports, formats and the register map are specified in ``doc/interface.rst``.
-The figures come from the routed layout of release 1.1, which is release
-1.0's layout with a hold ECO. Sign-off's come from run eco-record (run
-record "ECO round 1.1"), built by ``make signoff`` from a clean checkout,
-and the others from ``make handoff`` and ``make integration`` on the same
-layout.
+The figures come from the routed layout of release 1.2 (trial lp-2, run
+record "Release 1.2 mends"), which ``make signoff`` rebuilt from a clean
+checkout to the same GDS in run lp2-record, from ``make handoff`` and
+``make integration`` on that layout, and from the ECO round's timing.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 changes only timing. We put 388 delay buffers (BUFx2) before
-the load pins whose hold was short, in free sites beside them, and routed
-their nets again. The logic, every cell of release 1.0 and its place, the
-clock trees, the pins and the outline are unchanged, as sign-off's frozen
-check confirms against release 1.0's routed DEF. The buffers give the hold
-margin that flat timing inside a chip needs (it has read hold 4 to 6 ps
-worse inside a block than the block timed alone), and widen the window in
-which ``s_axi_aclk`` may arrive against ``clk``.
+Release 1.2 replaces release 1.1 in the chip. It is the low-power RTL
+(Luing-SPR specification, Release 1.2: power recovery) with three mends of
+the RTL, synthesized and laid out again in release 1.0's floorplan, outline
+and pins, with hold closed by the ECO stage on its own routed layout. Its
+ports, clocks, resets, modes, scan chains and budgets are release 1.1's. At
+the ports it differs from release 1.1 in three ways, each now as the
+interface states: a (-d, 0) copy beside a finished CU of the current CTU
+moves one beat a cycle for d up to 48, strings of one CU row from the left
+CTU take one cycle each with one more for each CU header between them, and a
+string whose sources lie partly in unbuilt pixels of the current CTU and
+partly past its right edge raises ``SRC_UNREADY`` beside ``SRC_RANGE``.
 
-.. list-table:: Release 1.0 and 1.1, sign-off timing (ps)
-   :header-rows: 1
+The chip must take every view again: the netlists (``spr_recon.v``,
+``spr_recon.pg.v``), the Liberty models at SS, TT and FF, the SPEF at each
+corner, the constraints and the GDS, and time the block again with the new
+models or flat. The abstract is release 1.1's: ``make views-compare-1.1``
+against release 1.1's views, rebuilt at commit 58e55cf to its released GDS
+checksum, found its 724 pins, 793 pin shapes and 7 obstruction shapes all
+equal, so the block's place, pins and routing at the chip stand, and the pin
+order tables (``doc/integration_pins.rst``) hold unchanged. The timing
+models have the same 4,744 arcs a corner, none added or lost, but the logic
+and its placement are new, so 4,740 arcs a corner have new table
+breakpoints, and the comparison lists each difference in
+``build/lp/views_compare_1.1.rst``.
 
-   * - Item
-     - 1.0
-     - 1.1
-   * - Hold at FF, func / shift
-     - +5.9 / +4.0
-     - +12.5 / +12.5
-   * - Hold at SS, func / shift
-     - +26.0 / +27.9
-     - +29.7 / +29.7
-   * - Worst hold from an input port at FF
-     - +4.0 (``cmd_valid``, shift)
-     - +12.8 (``lit_data[46]``, shift)
-   * - Setup at SS
-     - +35.8
-     - +35.8
-   * - ``s_axi_aclk`` late / early at FF
-     - 9.1 / 30.2
-     - 45.1 / 33.8
-   * - ``s_axi_aclk`` late / early at SS
-     - 26.1 / 96.6
-     - 101.4 / 105.0
+Against release 1.1 the mean ``clk`` insertion at SS is 16 ps longer
+(340.3 ps against 324.4 ps), and the macro clock pins sit behind their clock
+gates, which the tree hangs where 1.1 had its strong buffers. The chip's
+tree must be balanced to the figures under Clocks. The block's power is
+under Power.
 
-The hold figures count after the 8 ps hold uncertainty of the constraints.
-No output port has a hold slack under 40 ps at any corner. Both windows are
-timed on the extraction that sign-off uses (``make phase-window``); the notes
-of release 1.0 gave 6.7 / 35.4 ps at FF on the layout tool's extraction.
-
-The abstract is unchanged, so the block's place, pins and routing at the
-chip stand. The chip must take the new netlists, Liberty models, SPEF and
-GDS, time the block again with them (or flat, with the 1.1 netlist and
-SPEF), and keep the two clock pins within the new window. The views are
-compared with release 1.0's by ``make views-compare``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Release 1.1 against 1.0
-   * - Abstract (``spr_recon.lef``)
-     - equal: 724 pins, 793 pin shapes, 7 obstruction shapes
-   * - Netlists
-     - 388 buffers added, every other cell and connection as in 1.0
-   * - Timing models
-     - 4,744 arcs a corner, none added or lost. Against the shipped 1.0
-       models, 2,637 to 2,780 arcs a corner move by more than 1 ps (43 to
-       59% of those by at most 3 ps, 10 to 19% by over 10 ps), because the
-       1.1 models come from the extraction that sign-off uses and their
-       tables' breakpoints moved with it. Against 1.0 models made from that
-       extraction,
-       277 to 288 arcs move: the setup and hold of the buffered inputs
-       (``lit_data``, ``cmd_data``, ``s_axi_awaddr``, ``araddr``, ``wdata``,
-       ``scan_in``), by +19 to +30 ps in setup and -3 to -27 ps in hold at
-       SS (+8 to +14 and -5 to -12 ps at FF), and ``scan_in[15]`` to
-       ``s_axi_aclk`` by up to +88 ps at SS, behind its three buffers
-   * - SPEF, constraints, GDS
-     - new, from the ECO layout; the SPEF from the extraction that sign-off
-       uses
-
-``make views-compare`` writes the full list of differences. The views were
-built by ``make handoff`` in a second build of the same sources, whose
-routed DEF and GDS equal run eco-record's byte for byte, and their model
-checks passed (the ports within 3.3 ps at SS, 2.5 ps at TT and 2.7 ps at
-FF of flat timing) as did the abstract's.
+The views of releases 1.1 and 1.0, and those of the compact derivative
+below, build at commit 58e55cf, from the RTL before the mends.
 
 Compact derivative
 ------------------
 
 Compact 1.0 is a separate hard block for the second SoC, with its own
-views from ``make VARIANT=compact handoff`` (``build/compact/handoff``). Its
-logic, ports, clocks, resets, modes, scan chains and budgets are release
-1.0's, and so is everything in the sections above that does not name a
-figure of the layout. These are its differences from release 1.1.
+views from ``make VARIANT=compact handoff`` (``build/compact/handoff``) at
+commit 58e55cf. Its logic, ports, clocks, resets, modes, scan chains and
+budgets are release 1.0's, without release 1.2's mends or power recovery,
+and so is everything in the sections below that does not name a figure of
+the layout. These are its differences from release 1.1, which are
+unchanged by release 1.2.
 
 The die is 333.936 x 166.860 um (55,721 um2), with the core 2.16 um inside
 it on every side. The pins keep their edges, layers and order along each
@@ -185,95 +144,10 @@ The model checks of the derivative's views passed, with the ports within
 2.2 ps of flat timing at every corner (1.9 ps at SS), and its abstract carries 722 signal
 pins and the supply pins on M8 and M9, as release 1.1's does.
 
-Release 1.2
------------
-
-Release 1.2 is the low-power RTL (Luing-SPR specification, Release 1.2:
-power recovery), synthesized and laid out again in release 1.0's floorplan,
-outline and pins, with its own views from ``make VARIANT=lp handoff``
-(``build/lp/handoff``). It replaces release 1.1 in the chip. Its ports,
-clocks, resets, modes, scan chains, budgets, latency and throughput are
-release 1.1's, and so is everything in the sections below that does not name
-a figure of the layout.
-
-The chip must take every view again: the netlists (``spr_recon.v``,
-``spr_recon.pg.v``), the Liberty models at SS, TT and FF, the SPEF at each
-corner, the constraints and the GDS. The abstract is release 1.1's
-(``make VARIANT=lp views-compare-1.1``): 724 pins, 793 pin shapes and 7
-obstruction shapes, all equal, so the block's place, pins and routing at the
-chip stand, and the pin order tables (``doc/integration_pins.rst``) hold
-unchanged. The timing models have the same 4,744 arcs a corner, none added
-or lost, but the logic and its placement are new, so nearly every arc and
-its table breakpoints moved (4,736 arcs a corner with new breakpoints); the
-comparison lists each difference at 1.1's breakpoints in
-``build/lp/views_compare_1.1.rst``, and the chip must time the block again
-with the new models or flat.
-
-Insertion from each clock pin, routed and extracted as sign-off extracts it,
-without derates (``make VARIANT=lp clock-corners``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``clk`` registers, min / mean / max (ps)
-     - ``clk`` macros, min / mean / max (ps)
-     - ``s_axi_aclk`` min / mean / max (ps)
-   * - SS
-     - 282.5 / 303.5 / 332.3
-     - 307.6 / 316.4 / 324.7
-     - 246.8 / 247.7 / 248.3
-   * - TT
-     - 209.2 / 225.0 / 249.4
-     - 226.0 / 232.8 / 238.8
-     - 186.4 / 187.3 / 187.8
-   * - FF
-     - 166.6 / 181.4 / 206.6
-     - 180.1 / 186.6 / 192.8
-     - 152.6 / 153.5 / 154.1
-
-The mean ``clk`` insertion at SS is 21 ps shorter than release 1.1's
-(324.4 ps), so the chip's tree must be balanced to these figures. The macro
-clock pins now sit behind their clock gates, which the tree hangs where 1.1
-had its strong buffers. The phase window of ``s_axi_aclk`` against ``clk``
-(``make VARIANT=lp phase-window``) is at least 30 ps each way:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``s_axi_aclk`` late by at most
-     - ``s_axi_aclk`` early by at most
-   * - SS
-     - 113.5 ps
-     - 87.6 ps
-   * - FF
-     - 44.0 ps
-     - 35.3 ps
-
-Hold inside the block is at least +12.9 ps at FF and +31.5 ps at SS in
-both modes after the 8 ps hold uncertainty, and setup at SS +25.8 ps, by the
-ECO round's timing of trial lp-1's layout, one corner and mode a session as
-sign-off times them (``make VARIANT=lp eco-targets``). Sign-off's own figures,
-and the hold at each port, come with the release's whole sign-off run, which
-has not yet finished (run record "Power recovery", Sign-off).
-
-The block draws 94.9 mW on the workload at TT against release 1.1's
-141.4 mW (sign-off ``power``, run power-lp-1), all of it on the one VDD rail:
-2.0 mW leakage, 23.4 mW switching and 42.6 mW internal power of the cells
-and macros' Liberty views, and the limits' fixed 27 mW of macro power. By
-class: macros 37.7 mW (27.0 of it the fixed figure), registers 27.2 mW, the
-clock tree's buffers 11.0 mW and the rest of the logic 18.8 mW. The static drop at the block's pins is
-measured by that same run; release 1.1's was 1.04% of the rail.
-
-The model checks of the views passed, with the ports within 1.6 ps of flat
-timing at every corner, and the abstract's check read back its 722 signal
-pins and the supply pins on M8 and M9.
-
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff`` after
+``make handoff`` builds the views into ``build/lp/handoff`` after
 ``make signoff``, with a manifest of sizes and checksums.
 
 .. list-table::
@@ -301,8 +175,9 @@ Views
        standing alone, with the port budgets' clock references as numbers
 
 The timing model's port slacks agree with flat timing of the routed netlist
-within 3.3 ps at SS, 2.5 ps at TT and 2.7 ps at FF (``make handoff``, 5 ps
-allowed, 1,366 port slacks a corner). Each corner's model is written in a
+within 0.95 ps at SS, 0.83 ps at TT and 0.52 ps at FF (``make handoff``, 5 ps
+allowed, 1,366 port slacks a corner), and the abstract's check reads back its
+724 pins. Each corner's model is written in a
 session of its own, with only that corner's libraries loaded, so that the
 fast model does not take the slow clock-to-output. The stand-alone SDC counts the port budgets from the mean clock
 arrival at each corner, while sign-off's constraints take the reference
@@ -356,57 +231,59 @@ paths' slack and confirmed by timing with the offset applied
      - ``s_axi_aclk`` late by at most
      - ``s_axi_aclk`` early by at most
    * - SS
-     - 101.4 ps (117.8 ps between registers)
-     - 105.0 ps
+     - 82.8 ps (146.3 ps between registers)
+     - 138.1 ps
    * - FF
-     - 45.1 ps (54.1 ps between registers)
-     - 33.8 ps
+     - 42.3 ps (72.5 ps between registers)
+     - 48.9 ps (52.4 ps between registers)
 
-At FF the late limit is set by the hold of ``scan_in[15]``, which is
-budgeted on ``clk`` and captured by the first register of the AXI scan
-chain behind three delay buffers, and the early limit by the hold of
-``u_csr`` registers that take the AXI slave's request. Functional mode
-holds ``scan_en`` low, but the check at a scan input remains timed. Between
-registers alone the window is the one in brackets. The window is timed on
-the extraction that sign-off uses. On the same extraction release 1.0 allowed
-9.1 ps late and 30.2 ps early at FF.
+At both corners the late limit is set by the hold of ``scan_in[15]``, which
+is budgeted on ``clk`` and captured by the first register of the AXI scan
+chain behind its delay buffers. At FF the early limit is set by the hold of
+``scan_out[15]``, which the last register of that chain drives, and at SS by
+the hold of a ``u_csr`` register that takes the AXI slave's request.
+Functional mode holds ``scan_en`` low, but the checks at the scan ports
+remain timed. Between registers alone the window is the one in brackets.
+The window is timed on the extraction that sign-off uses.
 
 The chip's tree must balance the block's insertion delay, from each clock
-pin to the register clock pins (propagated clocks, no derates, routed and
-extracted, ``make clock-corners``). The 18 macro clock pins of ``clk`` fall
-inside the registers' range at every corner.
+pin to the register and macro clock pins (propagated clocks, no derates,
+routed and extracted as sign-off extracts, ``make clock-corners``). The
+macro clock pins sit behind their clock gates and arrive at the late end of
+the registers' range, and past it by up to 4.6 ps at SS and 2.4 ps at TT.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` min / mean / max (ps)
+     - ``clk`` registers, min / mean / max (ps)
+     - ``clk`` macros, min / mean / max (ps)
      - ``s_axi_aclk`` min / mean / max (ps)
    * - SS
-     - 307.5 / 324.4 / 343.9
-     - 259.6 / 260.3 / 261.0
+     - 325.4 / 340.3 / 365.4
+     - 344.4 / 357.2 / 370.0
+     - 245.2 / 245.6 / 246.0
    * - TT
-     - 230.1 / 242.7 / 258.3
-     - 194.5 / 195.3 / 196.0
+     - 243.3 / 256.8 / 273.7
+     - 257.1 / 267.9 / 276.1
+     - 184.6 / 185.1 / 185.4
    * - FF
-     - 185.9 / 196.8 / 210.6
-     - 158.1 / 158.9 / 159.6
-
-The clock trees are release 1.0's. These figures are timed on the extraction
-that sign-off uses, which reads the latest ``clk`` arrival at SS 4.0 ps
-later than the layout tool's extraction of release 1.0 (339.9 ps).
+     - 195.7 / 210.3 / 225.1
+     - 207.5 / 218.0 / 224.2
+     - 150.4 / 151.0 / 151.3
 
 The port budgets of ``constraints/func.sdc`` count from the mean arrival at
 the registers, so a chip tree that ends at a neighbour's register at the
 same time as our mean arrival sees the budgets as written.
 
-Hold inside the block is at least +12.5 ps at FF and +29.7 ps at SS in both
-modes, after the 8 ps hold uncertainty of the constraints, with the clock
-pins driven by a BUFx4 (``clk``) and a BUFx2 (``s_axi_aclk``). That leaves
-the 4 to 6 ps that flat timing of a chip has read inside a block, with
-margin. The worst hold from an input port is +12.8 ps at FF
-(``lit_data[46]`` in shift mode), counted from the budgets' minimum input
-delay of 0 ps. The block has not been timed inside a chip.
+Hold inside the block is at least +12.6 ps at FF and +36.7 ps at SS in both
+modes, after the 8 ps hold uncertainty of the constraints, and setup at SS
++31.3 ps, by the ECO round's timing, one corner and mode a session as
+sign-off times them (``make eco-targets``), with the clock pins driven by a
+BUFx4 (``clk``) and a BUFx2 (``s_axi_aclk``). That leaves the 4 to 6 ps
+that flat timing of a chip has read inside a block. Sign-off's own timing
+figures and the hold at each port come with the end of run lp2-record. The
+block has not been timed inside a chip.
 
 Resets
 ------
@@ -445,7 +322,7 @@ answers every access with OKAY.
 Scan
 ----
 
-There are 16 chains: 15 on ``clk`` of 1,909 or 1,910 registers each, and one
+There are 16 chains: 15 on ``clk`` of 1,953 or 1,954 registers each, and one
 on ``s_axi_aclk`` of 90. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]``
 ends it. The flops have only an inverted output, so a chain may invert: the
 polarity of each chain is traced from the routed netlist by
@@ -457,11 +334,14 @@ pass the clock and the macros' chip enables are held off.
 Power
 -----
 
-The block draws 141.3 mW on the testbench's workload at the typical corner,
-2.0 mW of it leakage (sign-off ``power``). Its static drop at its own pins is
-1.04% of the rail (7.3 mV on VDD, sign-off ``ir``, fed over its M9 pins), so
-the chip's grid may drop at most 1.96% of the rail up to those pins, since
-the two drops add up to the 3% of a rail.
+Release 1.2's power on the testbench's workload at the typical corner, and
+its static drop at its own pins, come with sign-off's ``power`` and ``ir``
+checks of run lp2-record, which had not ended when these notes were written.
+Before the mends, trial lp-1 drew 94.9 mW (run power-lp-1, run record "Power
+recovery") against release 1.1's 141.4 mW, all of it on the one VDD rail,
+and release 1.1's drop was 1.04% of the rail. The chip's grid may drop at
+most 3% of the rail, less the block's own drop, up to the block's pins,
+since the two drops add up.
 
 The block's grid has rails on M1 and M2, straps on M5, and a mesh on M8 and
 M9. The M9 straps are the supply pins (VDD and VSS alternate), and the chip's

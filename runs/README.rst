@@ -409,3 +409,29 @@ utilization of the core.
      - 0 router
      -
      - ``mends.rst``
+   * - views-lp-2
+     - as lp-2; release 1.1 (124,732) rebuilt
+     - ``make handoff`` on trial lp-2's layout (model checks within
+       0.95 ps), and at commit 58e55cf on a clean clone, whose release 1.1
+       GDS came out at its released checksum ``7aa1ecf8...55abe97``;
+       ``make views-compare-1.1``: abstract equal (724 pins, 793 shapes, 7
+       obstructions), 4,744 arcs a corner, none added or lost
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mends.rst``
+   * - ci-d46df9c
+     - as lp-2
+     - ``bash .ci/run`` on a clean clone of commit d46df9c, empty HOME:
+       "ci: 8 passed, 0 failed" in 2,387 s beside run lp2-record; control
+       mutants 20 of 20
+     - +22.8 routed (routed gate)
+     - 0
+     - +5.9
+     -
+     - 0 router
+     -
+     - ``mends.rst``

@@ -52,6 +52,18 @@ their reads leave two banks a cycle for four words, and the copy takes 184
 cycles for 128 beats. That case is outside the interface's full-beat
 statement, which covers sources inside the CU, and stays as it is.
 
+With 24 luma words no run filled the buffer any more, and sign-off's mutant
+that holds the luma issue's room check at 1 survived the function group of
+run ci-f4b622c (control mutants 19 of 20). The run
+overlap_store now also copies at d = 64 and from the finished CU above with
+vector (-3, -64), whose reads leave too few banks for write-back (184 and
+186 cycles for 128 beats, with 114 cycles held for room), and copies the
+second CU back from the left CTU after a CTU boundary, which reads every word
+that write-back stored. In a copy of the RTL with that room check held at 1,
+the buffer's count reached 31 of 24 words and the read-back failed on luma
+samples, so the run now kills the mutant; on the RTL as it is every run
+passes in both builds.
+
 Row-sized left-CTU strings
 --------------------------
 
@@ -148,6 +160,16 @@ floorplan, as lp-1 was.
 The placed miss is closed by repair at the tree stage, as in every trial of
 this floorplan.
 
+The clock tree misses the plan as on trial lp-1, by more: latest ``clk``
+arrival 370.0 ps (mean 340.2 ps) and skew 44.7 ps at SS on the extraction
+that sign-off uses (lp-1: 332.4 ps, mean 303.5 ps, and 49.9 ps), both
+listed. The phase window of ``s_axi_aclk`` is 42.3 ps late and 48.9 ps early
+at FF and 82.8 and 138.1 ps at SS (``make phase-window``), and the views
+(``make handoff``) pass their model checks within 0.95 ps of flat timing.
+Release 1.1's views, rebuilt at commit 58e55cf on a clean clone to its
+released GDS checksum, have the same abstract as release 1.2's (``make
+views-compare-1.1``).
+
 CI of release 1.2
 -----------------
 
@@ -162,24 +184,28 @@ instead.
 Run ci-f4b622c, ``bash .ci/run`` on a clean clone of commit f4b622c with an
 empty HOME, ended "ci: 8 passed, 0 failed" in 2,470 s, beside a layout
 build of the same sources and our own clock and phase-window checks. The
-proof ended EQUIVALENT (exit 0) in 90 s.
+proof ended EQUIVALENT (exit 0) in 90 s. Run ci-d46df9c, the same on commit
+d46df9c (the testbench's read-back case added), ended "ci: 8 passed, 0
+failed" in 2,387 s beside the whole sign-off run lp2-record, with control
+mutants 20 of 20 and the proof EQUIVALENT in 78 s.
 
-.. list-table:: Run ci-f4b622c, step times
+.. list-table:: Step times (s)
    :header-rows: 1
 
    * - Lane
      - Step
-     - Time (s)
-   * - (before the lanes)
-     - library set, release 1.2's netlist
-     - 76
+     - ci-f4b622c
+     - ci-d46df9c
    * - plain
      - ``plain-sim``
      - 20
+     - 14
    * - function
      - ``lp-signoff-function``
      - 2,394
+     - 2,323
    * - layout
      - ``lp-place``, ``lp-signoff-early``, ``lp-check-floorplan``,
        ``lp-route``, ``lp-route-gate-flow``, ``lp-equiv-final-flow``
      - 149, 1,066, 293, 385, 45, 90
+     - 127, 1,056, 350, 444, 33, 78
