@@ -209,3 +209,18 @@ mutants 20 of 20 and the proof EQUIVALENT in 78 s.
        ``lp-route``, ``lp-route-gate-flow``, ``lp-equiv-final-flow``
      - 149, 1,066, 293, 385, 45, 90
      - 127, 1,056, 350, 444, 33, 78
+
+Sign-off
+--------
+
+Run lp2-record: ``make signoff SIGNOFF_RECORD=1`` on a clean clone of commit
+06c7ae3, brought to commit d46df9c (testbench and documents only) with its
+build kept, so no layout stage ran again; the clean build's GDS was
+``b226fdd5...35df1b``, trial lp-2's. When the sources landed, 3 h 40 min in,
+it had passed size, design, structure, equiv, lvs, grid, rtl, bench,
+crossings, placement, coverage, macros, gatesim (24 of 24), electrical,
+slack (36 of 36), corners, power (4 of 4) and ir (N/A: lock, rebuilt,
+frozen, antenna), and was still running the rest. It wrote no record yet
+and is not a sign-off. Our own checks beside it passed 22 of 23 steps; the
+failed one, eco-targets-fails, is mended as above and passes on the same
+tables.
