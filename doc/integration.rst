@@ -8,8 +8,9 @@ what the chip needs to place it, clock it, reset it, power it and test it.
 Ports, formats and the register map are specified in ``doc/interface.rst``.
 The figures come from the routed layout of release 1.2 (trial lp-2, run
 record "Release 1.2 mends"), which ``make signoff`` rebuilt from a clean
-checkout to the same GDS in run lp2-record, from ``make handoff`` and
-``make integration`` on that layout, and from the ECO round's timing.
+clone to the same GDS and signed off in run lp2-signoff, from sign-off's
+report of that run, and from ``make handoff`` and ``make integration`` on
+that layout.
 
 Release 1.2
 -----------
@@ -276,14 +277,17 @@ The port budgets of ``constraints/func.sdc`` count from the mean arrival at
 the registers, so a chip tree that ends at a neighbour's register at the
 same time as our mean arrival sees the budgets as written.
 
-Hold inside the block is at least +12.6 ps at FF and +36.7 ps at SS in both
-modes, after the 8 ps hold uncertainty of the constraints, and setup at SS
-+31.3 ps, by the ECO round's timing, one corner and mode a session as
-sign-off times them (``make eco-targets``), with the clock pins driven by a
-BUFx4 (``clk``) and a BUFx2 (``s_axi_aclk``). That leaves the 4 to 6 ps
-that flat timing of a chip has read inside a block. Sign-off's own timing
-figures and the hold at each port come with the end of run lp2-record. The
-block has not been timed inside a chip.
+Hold inside the block is at least +12.6 ps at FF, +22.2 ps at TT and +36.7
+ps at SS in both modes, after the 8 ps hold uncertainty of the constraints,
+and setup at SS +31.3 ps (sign-off's ``slack`` check, run lp2-signoff; the
+ECO round's own timing gave the same), with the clock pins driven by a BUFx4
+(``clk``) and a BUFx2 (``s_axi_aclk``). That leaves the 4 to 6 ps that flat
+timing of a chip has read inside a block. At the ports, output hold is at
+least +46.8 ps in the functional mode (``scan_out[4]``) and +43.5 ps in
+shift (``s_axi_rdata[29]``), both at FF, and output setup at least +139.3
+ps at SS; the registers at the ports of ``clk`` lie within 19.8 ps of their
+mean arrival at SS (12.7 ps at FF). The block has not been timed inside a
+chip.
 
 Resets
 ------
@@ -334,12 +338,11 @@ pass the clock and the macros' chip enables are held off.
 Power
 -----
 
-Release 1.2's power on the testbench's workload at the typical corner, and
-its static drop at its own pins, come with sign-off's ``power`` and ``ir``
-checks of run lp2-record, which had not ended when these notes were written.
-Before the mends, trial lp-1 drew 94.9 mW (run power-lp-1, run record "Power
-recovery") against release 1.1's 141.4 mW, all of it on the one VDD rail,
-and release 1.1's drop was 1.04% of the rail. The chip's grid may drop at
+On the testbench's workload at the typical corner, release 1.2 draws
+96.35 mW (sign-off's ``power`` check, run lp2-signoff), against release
+1.1's 141.4 mW, all of it on the one VDD rail. Its static drop at its own
+pins is 0.63% of the rail on VDD (4.38 mV) and 0.67% on VSS (4.67 mV), with
+the supply held ideal at the M9 pins (sign-off's ``ir`` check). The chip's grid may drop at
 most 3% of the rail, less the block's own drop, up to the block's pins,
 since the two drops add up.
 

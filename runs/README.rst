@@ -435,3 +435,28 @@ utilization of the core.
      - 0 router
      -
      - ``mends.rst``
+   * - lp2-signoff
+     - as lp-2
+     - ``make signoff SIGNOFF_RECORD=1`` on the clean clone of commit 06c7ae3
+       (layout from empty to GDS ``b226fdd5...35df1b``) brought to commit
+       4a134af, build kept: SIGNOFF PASS, 27 passed, own checks "ci: 24
+       passed, 0 failed", 14,550 s; its run lp2-record at commit d46df9c
+       was stopped before it ended
+     - +31.3
+     - 0
+     - +12.6
+     - as lp-2
+     - 0 (sign-off drc, 126 windows; routing 0)
+     - 42,898 um2, 72%
+     - ``mends.rst``
+   * - lp2-drc7
+     - as lp-2
+     - ``signoff run --only drc --seed 7`` on trial lp-2's working build
+       (same GDS): PASS, another 126 windows, 2,614 s
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``mends.rst``

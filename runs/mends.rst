@@ -213,14 +213,102 @@ mutants 20 of 20 and the proof EQUIVALENT in 78 s.
 Sign-off
 --------
 
-Run lp2-record: ``make signoff SIGNOFF_RECORD=1`` on a clean clone of commit
-06c7ae3, brought to commit d46df9c (testbench and documents only) with its
-build kept, so no layout stage ran again; the clean build's GDS was
-``b226fdd5...35df1b``, trial lp-2's. When the sources landed, 3 h 40 min in,
-it had passed size, design, structure, equiv, lvs, grid, rtl, bench,
-crossings, placement, coverage, macros, gatesim (24 of 24), electrical,
-slack (36 of 36), corners, power (4 of 4) and ir (N/A: lock, rebuilt,
-frozen, antenna), and was still running the rest. It wrote no record yet
-and is not a sign-off. Our own checks beside it passed 22 of 23 steps; the
-failed one, eco-targets-fails, is mended as above and passes on the same
-tables.
+Run lp2-record, the same command on that clone at commit d46df9c, passed
+every check that it finished in its first 3 h 40 min, and was stopped with
+the session before DRC, routing, mutants and goals ended; it wrote no
+record.
+
+Run lp2-signoff: ``make signoff SIGNOFF_RECORD=1`` on the clean clone of run
+lp2-record (commit 06c7ae3, built from empty to GDS ``b226fdd5...35df1b``),
+brought to commit 4a134af (testbench, ECO-check and document commits only)
+with its build kept, so no layout stage ran again. The sign-off command ran
+with ``-j 4`` from 12:22 to 16:25 (14,550 s) beside our own checks and
+planted faults. It ended::
+
+    SIGNOFF PASS spr_recon-lp: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+    lane: 23 passed, 0 failed
+    ci: 24 passed, 0 failed
+
+and wrote the 32 figures of ``spr_recon-lp`` in ``runs/signoff.csv``. The
+clone had no locked files beside it, so its ``lock`` check had nothing to
+compare; ``signoff lock`` in the working checkout of the same commit passed
+("0 of 3 locked files are missing or changed", LOCK PASS). Steps of our own
+whose inputs had not changed since run lp2-record's build took their stored
+results (the ECO targets and the gate-level simulations among them).
+
+Excerpts of its report (``build/signoff/spr_recon-lp/report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Figure
+   * - slack
+     - setup, func, SS
+     - +31.3 ps, ``u_luma/u_addrgen/u_beat/beat[80]`` to
+       ``u_luma/u_addrgen/u_litwin/read_word[1]``
+   * - slack
+     - hold, func and shift, FF
+     - +12.6 ps, ``u_chroma/u_store/slot[1].bank[0].wdata[121]`` to the
+       macro's ``wd_in[121]``
+   * - slack
+     - hold at SS / TT
+     - +36.7 / +22.2 ps
+   * - slack
+     - output hold, FF, func / shift
+     - +46.8 ps (``scan_out[4]``) / +43.5 ps (``s_axi_rdata[29]``)
+   * - slack
+     - output setup, func, SS
+     - +139.3 ps (``chroma_data[60]``)
+   * - clocks
+     - port skew of ``clk`` at SS / TT / FF
+     - 19.8 / 13.4 / 12.7 ps (at most 47.6), 654 port registers
+   * - clocks
+     - clock slew at TT
+     - 53.4 ps (at most 60)
+   * - electrical
+     - slew and capacitance, every mode and corner
+     - 0 pins over; worst slew 226.4 ps at SS (at most 320)
+   * - power
+     - ``test=workload``, func, TT
+     - 96.35 mW (goal: at most 120), 100% of 764,176 pins annotated
+   * - ir
+     - static drop, VDD / VSS
+     - 0.63% (4.38 mV) / 0.67% (4.67 mV), at most 3%
+   * - drc
+     - deck on 126 of 630 windows
+     - 0 violations; 80,755 markers in the 13 rules that stock blocks break
+   * - routing
+     - opens, shorts, rules
+     - 0 of 163,196 signal nets open, 0 shorts, 0 violations
+   * - lvs
+     - opens, shorts, ports, wells
+     - 0 of 163,198 nets open, 0 shorts, 724 of 724 port labels, 0 n-wells
+       without a tap
+   * - size
+     - cells, buffers and ties aside
+     - 126,310 (126,794 synthesized without the 15 macros)
+   * - mutants
+     - all / control
+     - 93.3% (28 of 30) / 100% (20 of 20)
+   * - coverage
+     - lines / branches
+     - 100% (752) / 99.76% (411 of 412)
+   * - goals
+     - latency, left-CTU rate, die, hold, power
+     - 13 cycles at most, 32 and 16 per cycle, 349.87 x 177.12 um, +12.6
+       ps, 96.35 mW: 11 of 11
+
+Against release 1.1's record, power fell from 141.4 to 96.3 mW, the wire
+length from 1.765 to 1.711 m, and the cell area rose from 24,329 to
+25,086 um2; setup (+31.3 against +35.8 ps) and hold (+12.6 against +12.5
+ps) stay within 2% of the period.
+
+Run lp2-drc7: ``signoff run --only drc --seed 7`` on the working build of
+the same GDS, beside run lp2-signoff: PASS, 0 violations on another 126
+windows (81,602 markers in the stock rules), 2,614 s. The two draws cover
+at most 252 of the die's 630 windows.
+
+The run with ``--release`` has not been made.
