@@ -460,3 +460,14 @@ utilization of the core.
      - 0
      -
      - ``mends.rst``
+   * - ci-963667a
+     - as lp-2
+     - ``bash .ci/run`` on a clean clone of commit 963667a, empty HOME,
+       nothing else running: "ci: 8 passed, 0 failed" in 2,052 s
+     - +22.8 routed (routed gate)
+     - 0
+     - +5.9
+     -
+     - 0 router
+     -
+     - ``mends.rst``

@@ -187,7 +187,11 @@ build of the same sources and our own clock and phase-window checks. The
 proof ended EQUIVALENT (exit 0) in 90 s. Run ci-d46df9c, the same on commit
 d46df9c (the testbench's read-back case added), ended "ci: 8 passed, 0
 failed" in 2,387 s beside the whole sign-off run lp2-record, with control
-mutants 20 of 20 and the proof EQUIVALENT in 78 s.
+mutants 20 of 20 and the proof EQUIVALENT in 78 s. Run ci-963667a, the same on
+commit 963667a (sign-off figures and documents) with nothing else running on
+the machine, ended "ci: 8 passed, 0 failed" in 2,052 s: plain 11 s,
+function 2,001 s (mutants 1,997 s of it), layout 71, 857, 261, 208, 23 and
+60 s.
 
 .. list-table:: Step times (s)
    :header-rows: 1
