@@ -267,7 +267,9 @@ the CU's scan order (vector (-d, 0), or (0, -1) in a ``d``-wide CU, and the
 like) moves a full beat per cycle for any ``d`` from 1 to 64. Where the source
 of a row starts outside the CU (vector (-d, 0) at the start of each row), the
 part outside is read from the store, in beats cut at the CU's edge. Such a
-beat takes two issue cycles when it needs two reads of one macro.
+beat takes two issue cycles when it needs two reads of one macro. A row read
+wholly from the store can also wait for write-back room, so it can take more
+than a cycle a beat.
 
 Errors
 ------
