@@ -96,9 +96,13 @@ include tools/integration.mk
 include checks.mk
 include tb/bounds.mk
 
-# Sign-off groups that need only the sources
+# Sign-off groups that need only the sources. The mutants check sets CI's
+# time, and the layout lane beside it runs mostly on one thread, so this
+# group takes more jobs.
+SIGNOFF_FUNCTION_JOBS ?= 12
+
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design
 signoff-early: $(PLACED_DEF)
