@@ -471,3 +471,50 @@ utilization of the core.
      - 0 router
      -
      - ``mends.rst``
+   * - lp2-release
+     - as lp-2
+     - ``signoff run --release`` on a clean clone of commit 80e47d3 beside
+       the locked files, layout built from empty to the same GDS: SIGNOFF
+       PASS, 29 passed, every recorded figure equal, 9,879 s
+     - +31.3
+     - 0
+     - +12.6
+     - as lp-2
+     - 0 (sign-off drc, 126 windows; routing 0)
+     - 42,898 um2, 72%
+     - ``mends.rst``
+   * - lp2-drc
+     - as lp-2
+     - ``signoff run --only drc`` with seeds 7, 11, 13, 17, 19, 23 and 29 on
+       run lp2-release's build: PASS each, 126 windows each, 432 of 630
+       windows with lp2-release's draw
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``mends.rst``
+   * - ci-80e47d3
+     - as lp-2
+     - ``bash .ci/run`` on a clean clone of commit 80e47d3, empty HOME,
+       nothing else running, function group at 8 jobs: "ci: 8 passed, 0
+       failed" in 1,678 s
+     - +22.8 routed (routed gate)
+     - 0
+     - +5.9
+     -
+     - 0 router
+     -
+     - ``mends.rst``
+   * - ci-e3061ff
+     - as lp-2
+     - the same on commit e3061ff, function group at 12 jobs: "ci: 8
+       passed, 0 failed" in 849 s
+     - +22.8 routed (routed gate)
+     - 0
+     - +5.9
+     -
+     - 0 router
+     -
+     - ``mends.rst``

@@ -214,6 +214,17 @@ function 2,001 s (mutants 1,997 s of it), layout 71, 857, 261, 208, 23 and
      - 149, 1,066, 293, 385, 45, 90
      - 127, 1,056, 350, 444, 33, 78
 
+The mutants check kept CI over its aim of 30 minutes. Sign-off's function
+group now takes 12 jobs in CI instead of 8, as the layout lane beside it
+runs mostly on one thread. With nothing else running, CI took 1,678 s on
+commit 80e47d3 with 8 jobs (run ci-80e47d3: function 1,651 s, mutants
+1,649 s of it) and 849 s on commit e3061ff with 12 (run ci-e3061ff:
+function 811 s, mutants 809 s), with the same results (mutants 28 of 30,
+control 20 of 20, lines 100%, branches 99.76%, routed gate +22.8 / +5.9 ps,
+proof EQUIVALENT). The machine's memory peaked at 14.4 GB of 47 in
+ci-e3061ff. A first run of e3061ff's tree, partly beside run lp2-release,
+took 866 s.
+
 Sign-off
 --------
 
@@ -315,4 +326,80 @@ the same GDS, beside run lp2-signoff: PASS, 0 violations on another 126
 windows (81,602 markers in the stock rules), 2,614 s. The two draws cover
 at most 252 of the die's 630 windows.
 
-The run with ``--release`` has not been made.
+Release run
+-----------
+
+Run lp2-release: ``signoff run signoff/spr_recon-lp.toml -j 4 --release``
+on a clean clone of commit 80e47d3, placed beside the locked files so that
+its ``lock`` check compares them. ``make layout-gds`` first built the layout
+from empty in the same clone in 16.5 minutes, to the same GDS
+(``b226fdd5...35df1b``) and netlist as run lp2-signoff. The command ran
+from 19:29 to 22:14 (9,879 s), beside the DRC draws below and, in its last
+six minutes, a first CI run of the change to CI's job count. A first start
+of the same command in a clone away from the locked files was stopped after
+its first checks, as its ``lock`` check had nothing to compare. The run
+ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 7504 s
+          note: survivor 0 (all): rtl/spr_beat.v:187: '~srow[14]' stuck at 1
+          note: survivor 5 (all): rtl/spr_rf_1r1w.v:61: ... stuck at 1
+          at pin wen_in ...
+    PASS  routing      6 of 6 items passed, 9867 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       34 of 34 items passed, 0 s
+    SIGNOFF PASS spr_recon-lp: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its report marks the run as a release run with no check left out. The 32
+figures of ``spr_recon-lp`` in ``runs/signoff.csv`` came out equal to
+within 0.01%: setup +31.3 ps (func, SS), hold +12.6 ps (FF), power
+96.35 mW, 126,794 synthesized cells and wire length 1.711 m among them. The
+report also gives the same IR drop (0.67% on the worse rail), the same two
+surviving mutants (28 of 30 killed), lines 100%, branches 99.76%, and
+80,755 stock markers in its DRC draw, as many as in lp2-signoff's.
+Commits after 80e47d3 change documents and CI's job count only.
+
+Seven more DRC draws ran on the same build beside it (runs lp2-drc), each
+``signoff run --only drc --seed N`` with its own ``--out`` and three or four
+jobs, for seeds 7, 11, 13, 17, 19, 23 and 29. Every draw passed with 0
+violations on its 126 windows, in 1,809 to 1,997 s, with 77,750 to 81,639
+stock markers. The seed-7 draw gave the 81,602 markers of run lp2-drc7.
+``scripts/drc_windows.py`` places the windows on the 35 by 18 grid (north
+up, ``#`` checked):
+
+.. code-block:: text
+
+   build/signoff/spr_recon-lp/drc: 126 windows, 126 tiles of 35 x 18
+   build/signoff/drc-seed7/drc: 126 windows, 126 tiles of 35 x 18
+   build/signoff/drc-seed11/drc: 126 windows, 126 tiles of 35 x 18
+   build/signoff/drc-seed13/drc: 126 windows, 126 tiles of 35 x 18
+   build/signoff/drc-seed17/drc: 126 windows, 126 tiles of 35 x 18
+   build/signoff/drc-seed19/drc: 126 windows, 125 tiles of 35 x 18
+   build/signoff/drc-seed23/drc: 126 windows, 126 tiles of 35 x 18
+   build/signoff/drc-seed29/drc: 126 windows, 125 tiles of 35 x 18
+   together: 432 of 630 tiles
+   #..#...#####.....####.##########.##
+   ####.###.####.###.#################
+   ..##.##########.###############.###
+   ###.#######.#######.###############
+   ######..##########.########.####.##
+   ###########.#############.##.#####.
+   ##############..###################
+   ###################################
+   #############.####################.
+   ..#.#...#..##.##.#.##...###########
+   ..#...#...##...#...#....#.#########
+   ..#...##..##...#...##..##.###.#####
+   ..#...##...#...#...##..##.########.
+   ..#...#...##...#...##..##.#.#######
+   ..#...##.......#...##..##.#########
+   ..#...#...##...#...##..##.##.###.##
+   ..#...#...##...#....#..##.######.##
+   ..#...##...#....#..#....#.#########
+
+The eight draws reach 432 of the 630 windows. Of the 198 never drawn, 155
+lie in the south row of twelve store macros (x below 264 um, y below 86 um),
+which the deck sees only as their LEF pins, and 43 are spread over the
+standard-cell area. DRC has not been run on the whole die.
